@@ -9,7 +9,6 @@ module bank_beat_queue (
   input  wire         push_last,
   input  wire         wr_credit,
   output wire         pop,
-  output wire         burst_done,
   output reg          wr_valid,
   output reg  [127:0] wr_data,
   output reg  [15:0]  wr_strb,
@@ -56,7 +55,6 @@ module bank_beat_queue (
   // A credit is used in the cycle after it arrives, so a beat leaves two cycles after its credit.
   assign available = (credits != 9'd0) | credit_pulse;
   assign pop = (count != 3'd0) & available;
-  assign burst_done = pop & head[144];
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -22,7 +22,6 @@ module bank_burst (
   input  wire [2:0]  completion_status,
   input  wire [16:0] completion_count,
   output wire        completion_pop,
-  input  wire        burst_done,
   output reg         wr_req,
   output reg         wr_cpl,
   output reg  [63:0] wr_addr,
@@ -36,11 +35,9 @@ module bank_burst (
   localparam [1:0] PHASE_COMPLETION = 2'd2;
 
   reg  [1:0]   phase;
-  reg  [3:0]   bursts_open;
   reg  [26:0]  page_low;
   wire [63:12] next_page;
   wire         free;
-  wire         quiet;
   wire         queued_turn;
   wire         frame_turn;
   wire         first_burst;
@@ -54,17 +51,18 @@ module bank_burst (
   wire         bundle_clk;
 
   // NEXT REQUEST
-  // A completion is requested only when every requested burst has sent its last beat.
+  // A completion is requested as soon as the last burst before it is granted, while that
+  // burst may still be sending beats. The merger holds the completion until every earlier
+  // burst of this bank is answered, and no response can come before its burst's beats.
   assign free = ~wr_req | wr_gnt;
-  assign quiet = bursts_open == 4'd0;
   assign queued_turn = completion_valid & (completion_sequence == request_pointer) & (phase == PHASE_FIRST);
   assign frame_turn = ~queued_turn & frame_valid;
 
   assign first_burst = free & frame_turn & (phase == PHASE_FIRST) & ~frame_drop;
   assign second_burst = free & frame_turn & (phase == PHASE_SECOND);
-  assign frame_finish = free & frame_turn & quiet & ((phase == PHASE_COMPLETION) | ((phase == PHASE_FIRST) & frame_drop & frame_completion));
+  assign frame_finish = free & frame_turn & ((phase == PHASE_COMPLETION) | ((phase == PHASE_FIRST) & frame_drop & frame_completion));
   assign frame_skip = frame_turn & (phase == PHASE_FIRST) & frame_drop & ~frame_completion;
-  assign queued_finish = free & queued_turn & quiet;
+  assign queued_finish = free & queued_turn;
 
   assign burst_load = first_burst | second_burst;
   assign load = burst_load | frame_finish | queued_finish;
@@ -76,7 +74,6 @@ module bank_burst (
     if (!rst_n) begin
       phase <= PHASE_FIRST;
       wr_req <= 1'b0;
-      bursts_open <= 4'd0;
     end else begin
       if (first_burst)
         phase <= frame_split ? PHASE_SECOND : (frame_completion ? PHASE_COMPLETION : PHASE_FIRST);
@@ -86,7 +83,6 @@ module bank_burst (
         phase <= PHASE_FIRST;
       if (free)
         wr_req <= load;
-      bursts_open <= bursts_open + {3'd0, burst_load} - {3'd0, burst_done};
     end
   end
 

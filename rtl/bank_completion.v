@@ -17,28 +17,27 @@ module bank_completion (
 );
 
   localparam ENTRY_BITS = 33;
-  localparam DEPTH = 8;
 
-  reg  [3:0]                  count;
-  reg  [2:0]                  write_pointer;
-  reg  [2:0]                  read_pointer;
-  wire                        accept;
-  wire [DEPTH*ENTRY_BITS-1:0] entry_flat;
-  wire [ENTRY_BITS-1:0]       head;
-
-  // A request that finds the queue full is lost, so the queue never wraps onto itself.
-  assign accept = push & (count != DEPTH);
+  // Only context requests queue here. The top holds two context credits per bank and gets
+  // one back only when it grants the request's completion, which is after the pop, so two
+  // entries never overflow. Frame completions ride in the frame queue, which the two staging
+  // slots bound.
+  reg  [1:0]              count;
+  reg                     write_pointer;
+  reg                     read_pointer;
+  wire [2*ENTRY_BITS-1:0] entry_flat;
+  wire [ENTRY_BITS-1:0]   head;
 
   // ENTRIES
   genvar k;
   generate
-    for (k = 0; k < DEPTH; k = k + 1) begin : entry
+    for (k = 0; k < 2; k = k + 1) begin : entry
       wire                 entry_clk;
       reg [ENTRY_BITS-1:0] data;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (accept & (write_pointer == k)),
+        .enable      (push & (write_pointer == k)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -54,20 +53,20 @@ module bank_completion (
   // POINTERS
   always @(posedge clk) begin
     if (!rst_n) begin
-      count <= 4'd0;
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      count <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      count <= count + {3'd0, accept} - {3'd0, pop};
-      if (accept)
-        write_pointer <= write_pointer + 3'd1;
+      count <= count + {1'b0, push} - {1'b0, pop};
+      if (push)
+        write_pointer <= ~write_pointer;
       if (pop)
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= ~read_pointer;
     end
   end
 
-  assign head = entry_flat[read_pointer*ENTRY_BITS +: ENTRY_BITS];
-  assign head_valid = count != 4'd0;
+  assign head = read_pointer ? entry_flat[2*ENTRY_BITS-1:ENTRY_BITS] : entry_flat[ENTRY_BITS-1:0];
+  assign head_valid = count != 2'd0;
   assign head_sequence = head[32:30];
   assign head_tag = head[29:20];
   assign head_status = head[19:17];

@@ -52,10 +52,13 @@ module bank_rmw #(
   localparam [2:0] STATUS_RETIRED = 3'd1;
   localparam [2:0] STATUS_LOAD_REFUSED = 3'd3;
   localparam [2:0] STATUS_NO_CONTEXT = 3'd4;
+  localparam [2:0] STATUS_LOAD_DONE = 3'd7;
 
   // Context word: base [63:0], expected [80:64], size code [83:81],
   // received [100:84], remaining [117:101], short [118].
 
+  // No per-tag lock is kept. A frame holds the bank bus from its header to its last beat and
+  // context requests only come between frames, so a context request never meets a frame in flight.
   reg [TAGS_PER_BANK-1:0] valid_bits;
 
   // MEMORY READ
@@ -314,7 +317,7 @@ module bank_rmw #(
   assign s3_retire_valid = s3_retire_known & s3_valid_bit;
   assign s3_load_context = {1'b0, s3_data[80:64], 17'd0, s3_data[98:96], s3_data[80:64], s3_data[63:0]};
   assign s3_request_bit = s3_load_accept | (s3_valid_bit & ~s3_retire);
-  assign s3_request_status = s3_retire_known ? (s3_valid_bit ? STATUS_RETIRED : STATUS_NO_CONTEXT) : STATUS_LOAD_REFUSED;
+  assign s3_request_status = s3_load_accept ? STATUS_LOAD_DONE : (s3_retire_known ? (s3_valid_bit ? STATUS_RETIRED : STATUS_NO_CONTEXT) : STATUS_LOAD_REFUSED);
   assign s3_request_count = s3_retire_valid ? s3_received : 17'd0;
 
   // STAGE 4: HEADER DECISION
@@ -339,13 +342,14 @@ module bank_rmw #(
   reg [2:0]            s4_request_status;
   reg [16:0]           s4_request_count;
 
+  // Every context request gives exactly one completion, which returns the top's context credit.
   always @(posedge clk) begin
     if (!rst_n) begin
       s4_header <= 1'b0;
       s4_request_completion <= 1'b0;
     end else begin
       s4_header <= s3_header;
-      s4_request_completion <= s3_request & ~s3_load_accept;
+      s4_request_completion <= s3_request;
     end
   end
 

@@ -311,8 +311,6 @@ module ctx_bank #(
   );
 
   // WRITE REQUESTS
-  wire burst_done;
-
   bank_burst u_burst (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -336,7 +334,6 @@ module ctx_bank #(
     .completion_status   (queued_status),
     .completion_count    (queued_count),
     .completion_pop      (queued_pop),
-    .burst_done          (burst_done),
     .wr_req              (wr_req),
     .wr_cpl              (wr_cpl),
     .wr_addr             (wr_addr),
@@ -425,7 +422,6 @@ module ctx_bank #(
     .push_last   (beat_last),
     .wr_credit   (wr_credit),
     .pop         (beat_pop),
-    .burst_done  (burst_done),
     .wr_valid    (wr_valid),
     .wr_data     (wr_data),
     .wr_strb     (wr_strb),

@@ -1,6 +1,6 @@
 // SAS receive transport engine: lane ingress, crossbar, four context banks and the write merger.
 module sas_rx #(
-  parameter TAGS_PER_BANK = 512
+  parameter TAGS_PER_BANK = 512   // must equal the default of ctx_bank, which is built without override
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -157,6 +157,7 @@ module sas_rx #(
   wire [3:0]   context_take;
   wire [3:0]   context_select;
   wire [3:0]   context_pending;
+  wire [3:0]   context_return;
   wire [3:0]   init_done;
   wire [511:0] slot_data;
   wire [55:0]  slot_tag;
@@ -172,6 +173,7 @@ module sas_rx #(
     .ctx_data        (ctx_data),
     .bank_init_done  (init_done),
     .context_take    (context_take),
+    .context_return  (context_return),
     .context_pending (context_pending),
     .slot_data       (slot_data),
     .slot_tag        (slot_tag)
@@ -251,9 +253,7 @@ module sas_rx #(
   wire [3:0]   ev_slot_error;
   wire [15:0]  lat_stage_max;
 
-  ctx_bank #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) u_bank0 (
+  ctx_bank u_bank0 (
     .clk            (clk),
     .rst_n          (bank_rst_n[0]),
     .scan_en        (scan_en),
@@ -284,9 +284,7 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[3:0])
   );
 
-  ctx_bank #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) u_bank1 (
+  ctx_bank u_bank1 (
     .clk            (clk),
     .rst_n          (bank_rst_n[1]),
     .scan_en        (scan_en),
@@ -317,9 +315,7 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[7:4])
   );
 
-  ctx_bank #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) u_bank2 (
+  ctx_bank u_bank2 (
     .clk            (clk),
     .rst_n          (bank_rst_n[2]),
     .scan_en        (scan_en),
@@ -350,9 +346,7 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[11:8])
   );
 
-  ctx_bank #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) u_bank3 (
+  ctx_bank u_bank3 (
     .clk            (clk),
     .rst_n          (bank_rst_n[3]),
     .scan_en        (scan_en),
@@ -391,40 +385,41 @@ module sas_rx #(
   top_write_merger #(
     .TAGS_PER_BANK (TAGS_PER_BANK)
   ) u_merger (
-    .clk           (clk),
-    .rst_n         (top_rst_n),
-    .axi_rst_n     (axi_rst_n),
-    .scan_en       (scan_en),
-    .wr_req        (wr_req),
-    .wr_cpl        (wr_cpl),
-    .wr_addr       (wr_addr),
-    .wr_len        (wr_len),
-    .wr_tag        (wr_tag),
-    .wr_info       (wr_info),
-    .wr_valid      (wr_valid),
-    .wr_data       (wr_data),
-    .wr_strb       (wr_strb),
-    .wr_gnt        (wr_gnt),
-    .wr_credit     (wr_credit),
-    .m_axi_awvalid (m_axi_awvalid),
-    .m_axi_awready (m_axi_awready),
-    .m_axi_awid    (m_axi_awid),
-    .m_axi_awaddr  (m_axi_awaddr),
-    .m_axi_awlen   (m_axi_awlen),
-    .m_axi_wvalid  (m_axi_wvalid),
-    .m_axi_wready  (m_axi_wready),
-    .m_axi_wdata   (m_axi_wdata),
-    .m_axi_wstrb   (m_axi_wstrb),
-    .m_axi_wlast   (m_axi_wlast),
-    .m_axi_bvalid  (m_axi_bvalid),
-    .m_axi_bready  (m_axi_bready),
-    .m_axi_bid     (m_axi_bid),
-    .m_axi_bresp   (m_axi_bresp),
-    .cpl_valid     (cpl_valid),
-    .cpl_ready     (cpl_ready),
-    .cpl_data      (cpl_data),
-    .write_error   (write_error),
-    .completion    (completion)
+    .clk            (clk),
+    .rst_n          (top_rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .scan_en        (scan_en),
+    .wr_req         (wr_req),
+    .wr_cpl         (wr_cpl),
+    .wr_addr        (wr_addr),
+    .wr_len         (wr_len),
+    .wr_tag         (wr_tag),
+    .wr_info        (wr_info),
+    .wr_valid       (wr_valid),
+    .wr_data        (wr_data),
+    .wr_strb        (wr_strb),
+    .wr_gnt         (wr_gnt),
+    .wr_credit      (wr_credit),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_awid     (m_axi_awid),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wstrb    (m_axi_wstrb),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .m_axi_bid      (m_axi_bid),
+    .m_axi_bresp    (m_axi_bresp),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .context_return (context_return),
+    .write_error    (write_error),
+    .completion     (completion)
   );
 
   // REGISTERS AND COUNTERS

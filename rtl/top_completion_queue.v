@@ -1,24 +1,24 @@
-// One bank's completion requests, each held until the bursts ahead of it are answered.
+// One bank's completion requests, each held until the bursts ahead of it are retired.
 module top_completion_queue (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        push,
   input  wire [31:0] push_info,
-  input  wire [3:0]  push_ahead,     // bursts of this bank still unanswered
-  input  wire        answered,       // a burst of this bank was answered
+  input  wire [3:0]  push_ahead,     // bursts of this bank not yet retired
+  input  wire        retired,        // a burst of this bank was retired
   input  wire        pop,
   output wire        head_valid,
   output wire        head_ready,
   output wire [31:0] head_info,
-  output wire        full
+  output wire        full,
+  output reg  [2:0]  count
 );
 
-  reg [1:0]   write_pointer;
-  reg [1:0]   read_pointer;
-  reg [2:0]   count;
+  reg [1:0]    write_pointer;
+  reg [1:0]    read_pointer;
   wire [127:0] info;
-  wire [15:0] ahead;
+  wire [15:0]  ahead;
 
   assign head_valid = (count != 3'd0);
   assign head_ready = head_valid & (ahead[4*read_pointer +: 4] == 4'd0);
@@ -41,7 +41,7 @@ module top_completion_queue (
 
   // ENTRIES
 
-  // The count pushed already leaves out a response taken in the same cycle
+  // The count pushed already leaves out a burst retired in the same cycle
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_ahead
@@ -69,7 +69,7 @@ module top_completion_queue (
           bursts <= 4'd0;
         else if (push && write_pointer == INDEX)
           bursts <= push_ahead;
-        else if (answered && bursts != 4'd0)
+        else if (retired && bursts != 4'd0)
           bursts <= bursts - 4'd1;
       end
 

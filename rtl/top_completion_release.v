@@ -5,7 +5,7 @@ module top_completion_release (
   input  wire [3:0]   head_valid,
   input  wire [3:0]   head_ready,
   input  wire [127:0] head_info,
-  input  wire         port_busy,       // error marks taken by a response this cycle
+  input  wire         port_busy,       // error marks set for a failed burst this cycle
   input  wire         mark,            // error mark, in the second stage
   output wire [3:0]   pop,
   output wire         operation,
@@ -19,6 +19,7 @@ module top_completion_release (
 
   localparam [2:0] STATUS_SLOT_ERROR = 3'd2;
   localparam [2:0] STATUS_WRITE_ERROR = 3'd5;
+  localparam [2:0] STATUS_LOAD_DONE = 3'd7;
 
   reg        first_valid;
   reg [1:0]  first_bank;
@@ -39,10 +40,20 @@ module top_completion_release (
   // RELEASE
 
   // At most two completions are between the release and the port, so the
-  // two-entry output buffer never overflows.
+  // two-entry output buffer never overflows. LOAD_DONE only clears its mark and
+  // goes no further, so it needs no room.
   wire [2:0] held = {2'd0, first_valid} + {2'd0, second_valid} + {2'd0, cpl_valid} + {2'd0, spare_valid};
   wire       room = (held < 3'd2);
-  wire [3:0] candidate = head_valid & head_ready & {4{room & ~port_busy}};
+  wire [3:0] load_done;
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : g_load_done
+      assign load_done[bank] = (head_info[32*bank+12 +: 3] == STATUS_LOAD_DONE);
+    end
+  endgenerate
+
+  wire [3:0] candidate = head_valid & head_ready & (load_done | {4{room}}) & {4{~port_busy}};
 
   wire [3:0] upper = {last != 2'd3, last[1] == 1'b0, last == 2'd0, 1'b0};
   wire [3:0] masked = candidate & upper;
@@ -57,12 +68,14 @@ module top_completion_release (
   wire [1:0]  pick_index = {pick[3] | pick[2], pick[3] | pick[1]};
   wire [31:0] pick_info = head_info[32*pick_index +: 32];
   wire        release_now = |pick;
+  wire        pick_load_done = |(pick & load_done);
 
-  // Only a completion that ends a live command reads and clears its mark
+  // Only a completion that ends a live command reads and clears its mark, and
+  // LOAD_DONE clears the mark that a replaced command may have left
   wire pick_marked = (pick_info[14:12] <= STATUS_SLOT_ERROR);
 
   assign pop = pick;
-  assign operation = release_now & pick_marked;
+  assign operation = release_now & (pick_marked | pick_load_done);
   assign operation_bank = pick_index;
   assign operation_tag = pick_info[9:0];
 
@@ -74,7 +87,7 @@ module top_completion_release (
       second_valid <= 1'b0;
       last <= 2'd3;
     end else begin
-      first_valid <= release_now;
+      first_valid <= release_now & ~pick_load_done;
       second_valid <= first_valid;
       if (release_now)
         last <= pick_index;

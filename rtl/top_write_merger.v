@@ -34,6 +34,7 @@ module top_write_merger #(
   output wire         cpl_valid,
   input  wire         cpl_ready,
   output wire [31:0]  cpl_data,
+  output reg  [3:0]   context_return,   // a context completion of the bank was granted
   output wire         write_error,      // event pulse
   output wire         completion        // event pulse
 );
@@ -63,13 +64,19 @@ module top_write_merger #(
   wire [1:0]   response_id;
   wire         response_error;
   wire         response_take;
+  wire [3:0]   context_granted;
   wire [3:0]   burst_full;
   wire [3:0]   burst_empty;
   wire [3:0]   burst_lost;
-  wire [39:0]  burst_tag;
   wire [15:0]  burst_count;
-  wire [3:0]   answered;
+  wire [3:0]   answer;
+  wire         answer_error;
+  wire [3:0]   retire_ready;
+  wire [3:0]   retire_error;
+  wire [39:0]  retire_tag;
+  wire [3:0]   retire;
   wire [3:0]   completion_full;
+  wire [11:0]  completion_count;
   wire [3:0]   completion_valid;
   wire [3:0]   completion_ready;
   wire [127:0] completion_info;
@@ -77,6 +84,9 @@ module top_write_merger #(
   wire         mark_set;
   wire [1:0]   mark_bank;
   wire [9:0]   mark_tag;
+  reg          set_valid;
+  reg  [1:0]   set_bank;
+  reg  [9:0]   set_tag;
   wire         release_operation;
   wire [1:0]   release_bank;
   wire [9:0]   release_tag;
@@ -106,6 +116,7 @@ module top_write_merger #(
     .address_free       (address_free),
     .burst_push         (burst_push),
     .completion_push    (completion_push),
+    .context_granted    (context_granted),
     .push_tag           (push_tag),
     .push_info          (push_info),
     .address_push       (address_push),
@@ -175,18 +186,24 @@ module top_write_merger #(
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
       top_burst_queue u_burst (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .scan_en  (scan_en),
-        .axi_up   (axi_rst_n),
-        .push     (burst_push[bank]),
-        .push_tag (push_tag),
-        .pop      (answered[bank]),
-        .head_tag (burst_tag[10*bank +: 10]),
-        .empty    (burst_empty[bank]),
-        .full     (burst_full[bank]),
-        .lost     (burst_lost[bank]),
-        .count    (burst_count[4*bank +: 4])
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .axi_up       (axi_rst_n),
+        .push         (burst_push[bank]),
+        .push_tag     (push_tag),
+        .push_ahead   (completion_count[3*bank +: 3] - {2'd0, completion_pop[bank]}),
+        .answer       (answer[bank]),
+        .answer_error (answer_error),
+        .released     (completion_pop[bank]),
+        .retire       (retire[bank]),
+        .retire_ready (retire_ready[bank]),
+        .retire_error (retire_error[bank]),
+        .retire_tag   (retire_tag[10*bank +: 10]),
+        .empty        (burst_empty[bank]),
+        .full         (burst_full[bank]),
+        .lost         (burst_lost[bank]),
+        .count        (burst_count[4*bank +: 4])
       );
 
       top_completion_queue u_completion (
@@ -195,13 +212,14 @@ module top_write_merger #(
         .scan_en    (scan_en),
         .push       (completion_push[bank]),
         .push_info  (push_info),
-        .push_ahead (burst_count[4*bank +: 4] - {3'd0, answered[bank]}),
-        .answered   (answered[bank]),
+        .push_ahead (burst_count[4*bank +: 4] - {3'd0, retire[bank]}),
+        .retired    (retire[bank]),
         .pop        (completion_pop[bank]),
         .head_valid (completion_valid[bank]),
         .head_ready (completion_ready[bank]),
         .head_info  (completion_info[32*bank +: 32]),
-        .full       (completion_full[bank])
+        .full       (completion_full[bank]),
+        .count      (completion_count[3*bank +: 3])
       );
     end
   endgenerate
@@ -211,12 +229,16 @@ module top_write_merger #(
   top_response_match u_match (
     .lost           (burst_lost),
     .empty          (burst_empty),
-    .head_tag       (burst_tag),
     .response_valid (response_valid),
     .response_id    (response_id),
     .response_error (response_error),
     .response_take  (response_take),
-    .pop            (answered),
+    .answer         (answer),
+    .answer_error   (answer_error),
+    .retire_ready   (retire_ready),
+    .retire_error   (retire_error),
+    .retire_tag     (retire_tag),
+    .retire         (retire),
     .mark_set       (mark_set),
     .mark_bank      (mark_bank),
     .mark_tag       (mark_tag)
@@ -224,21 +246,43 @@ module top_write_merger #(
 
   // ERROR MARKS
 
-  // A response marks its command at once, and a completion reads its mark two
-  // cycles after release, so the mark set by the last response ahead of it is
-  // always seen.
+  // A failed burst sets its mark one cycle after it retires, from a register
+  // that keeps the queues off the release arbiter. A completion is released
+  // only after every burst ahead of it has retired and never in a cycle with a
+  // set, so its read follows every set ahead of it.
+  always @(posedge clk) begin
+    if (!rst_n)
+      set_valid <= 1'b0;
+    else
+      set_valid <= mark_set;
+  end
+
+  always @(posedge clk) begin
+    set_bank <= mark_bank;
+    set_tag <= mark_tag;
+  end
+
   top_error_marks #(
     .TAGS_PER_BANK (TAGS_PER_BANK)
   ) u_marks (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .operation      (mark_set | release_operation),
-    .operation_set  (mark_set),
-    .operation_bank (mark_set ? mark_bank : release_bank),
-    .operation_tag  (mark_set ? mark_tag : release_tag),
+    .operation      (set_valid | release_operation),
+    .operation_set  (set_valid),
+    .operation_bank (set_valid ? set_bank : release_bank),
+    .operation_tag  (set_valid ? set_tag : release_tag),
     .mark           (mark)
   );
+
+  // CONTEXT CREDITS
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      context_return <= 4'd0;
+    else
+      context_return <= context_granted;
+  end
 
   // COMPLETIONS
 
@@ -248,7 +292,7 @@ module top_write_merger #(
     .head_valid     (completion_valid),
     .head_ready     (completion_ready),
     .head_info      (completion_info),
-    .port_busy      (mark_set),
+    .port_busy      (set_valid),
     .mark           (mark),
     .pop            (completion_pop),
     .operation      (release_operation),

@@ -21,6 +21,7 @@ module top_write_request #(
   input  wire         address_free,
   output wire [3:0]   burst_push,
   output wire [3:0]   completion_push,
+  output wire [3:0]   context_granted,     // completion of a context request granted
   output wire [9:0]   push_tag,
   output wire [31:0]  push_info,
   output wire         address_push,
@@ -58,15 +59,20 @@ module top_write_request #(
   wire beats_done = (outstanding == 5'd0);
 
   wire [3:0] eligible;
+  wire [3:0] context_status;
 
   genvar bank;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_eligible
+      wire [2:0] status = request_info[32*bank+12 +: 3];
       wire credit_ok = credit_idle & ((burst_bank == bank) | beats_done);
       wire burst_ok = credit_ok & ~burst_full[bank] & (~axi_up | address_free);
       wire completion_ok = ~completion_full[bank];
       wire fresh = rst_n & request_q[bank] & ~grant[bank] & ~grant_delay[bank];
       assign eligible[bank] = fresh & (completion_q[bank] ? completion_ok : burst_ok);
+
+      // RETIRED, LOAD_REFUSED, NO_CONTEXT and LOAD_DONE answer context requests
+      assign context_status[bank] = (status == 3'd1) | (status == 3'd3) | (status == 3'd4) | (status == 3'd7);
     end
   endgenerate
 
@@ -107,6 +113,7 @@ module top_write_request #(
 
   assign burst_push = pick & ~completion_q;
   assign completion_push = pick & completion_q;
+  assign context_granted = completion_push & context_status;
   assign push_tag = tag_select;
   assign push_info = info_select;
 

@@ -1,0 +1,33 @@
+include = "signoff/ctx_bank.limits.toml"
+design = "designs/ctx_bank.json"
+
+[files]
+synth = "build/ctx_bank/synth.v"
+odb = "build/ctx_bank/final.odb"
+gds = "build/ctx_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctx_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctx_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after floorplan and global placement"
