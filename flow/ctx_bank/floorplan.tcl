@@ -1,0 +1,46 @@
+# OUTLINE
+# Rows stop short of the top and bottom edges, where the rails would lose their vias, and short of
+# the side edges, where the rails would become supply pins on M2.
+set macro_grid_y 2.16
+set core_margin_x 0.54
+set core_top [expr {$die_height - $macro_grid_y}]
+set core_right [expr {$die_width - $core_margin_x}]
+initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" -core_area "$core_margin_x $macro_grid_y $core_right $core_top"
+source $tracks_script
+
+# MACROS
+# Macro origins sit on a 2.16 um grid in y, where rows (0.27) and M4 tracks (0.048) meet,
+# so every memory pin lies on an M4 track.
+set site_width 0.054
+
+# Context and staging columns face each other across the logic channel.
+set west_strip 6.048
+lassign [instances_of fakeram_256x128] context_west context_east
+lassign [instances_of fakeregfile_128x64] staging_west staging_east
+set context_y [snap [expr {$core_top - 84.0}] $macro_grid_y]
+set west_pin_edge [expr {$west_strip + 16.72}]
+place_macro -macro_name $context_west -location "$west_strip $context_y" -orientation MY
+place_macro -macro_name $staging_west -location "[snap [expr {$west_pin_edge - 8.36}] $site_width] $macro_grid_y" -orientation MY
+set east_column [snap [expr {$west_pin_edge + $logic_channel}] $site_width]
+place_macro -macro_name $context_east -location "$east_column $context_y" -orientation R0
+place_macro -macro_name $staging_east -location "$east_column $macro_grid_y" -orientation R0
+
+# The bitmap column stands on the write-bus edge, top aligned, and leaves the lower edge to the write bus pins.
+lassign [instances_of fakeram_256x64] bitmap_low bitmap_high
+set bitmap_x [snap [expr {$core_right - 16.72}] $site_width]
+set bitmap_high_y [snap [expr {$core_top - 42.0}] $macro_grid_y]
+set bitmap_low_y [snap [expr {$bitmap_high_y - 42.0}] $macro_grid_y]
+place_macro -macro_name $bitmap_high -location "$bitmap_x $bitmap_high_y" -orientation R0
+place_macro -macro_name $bitmap_low -location "$bitmap_x $bitmap_low_y" -orientation R0
+
+# TAPS AND HALOS
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+tap_bare_rows $tap_master
+
+# POWER GRID
+source flow/scripts/partition_grid.tcl
+
+# PINS
+source flow/ctx_bank/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

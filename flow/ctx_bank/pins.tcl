@@ -1,0 +1,6 @@
+# Bank input bus on the west edge, write bus below the bitmap column on the east edge
+set bitmap_bottom [expr {[[[[ord::get_db_block] findInst [lindex [instances_of fakeram_256x64] 0]] getBBox] yMin] / 1000.0}]
+set write_bus_top [expr {$bitmap_bottom - 2.0}]
+set_io_pin_constraint -region left:* -pin_names [ports_matching [dict get $pin_sides west]]
+set_io_pin_constraint -region right:0-$write_bus_top -pin_names [ports_matching [dict get $pin_sides east]]
+set_io_pin_constraint -region bottom:* -pin_names [ports_matching [dict get $pin_sides south]]

@@ -1,0 +1,41 @@
+set design ctx_bank
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+
+# SYNTHESIS
+set rtl_files [concat \
+  $rtl_dir/ctx_bank.v \
+  [lsort [glob -nocomplain $rtl_dir/bank_*.v]] \
+  $rtl_dir/sram_sp_256x128.v \
+  $rtl_dir/sram_sp_256x64.v \
+  $rtl_dir/sram_2p_128x64.v \
+  $rtl_dir/clock_gate.v]
+set blackbox_files {}
+set partitions {}
+set partition_parameters {}
+set synth_flavours {L}
+set clock_gate_min_flops 8
+
+# FLOORPLAN
+set die_width 119.016
+set die_height 134.190
+set macro_halo 1.0
+set logic_channel 10.044
+set utilization_target 52
+set pin_sides {
+  west  {xb_valid xb_data* xb_ctl* xb_ts* xb_credit xb_init_done}
+  east  {wr_* ev_* lat_stage_max*}
+  south {clk rst_n scan_en scan_in* scan_out*}
+}
+set pin_layers {west M4 east M4 south M5 north M5}
+
+# SCAN
+set scan_chains 2
+set scan_band 5.4
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set min_route_layer M2
+set max_route_layer M5
+set supply_pin_layer M5

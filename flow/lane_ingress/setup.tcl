@@ -1,0 +1,41 @@
+set design lane_ingress
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+
+# SYNTHESIS
+set rtl_files [concat \
+  $rtl_dir/lane_ingress.v \
+  [lsort [glob -nocomplain $rtl_dir/ingress_*.v]] \
+  $rtl_dir/sram_2p_128x64.v \
+  $rtl_dir/clock_gate.v]
+set blackbox_files {}
+set partitions {}
+set partition_parameters {}
+set synth_flavours {L}
+set clock_gate_min_flops 8
+
+# FLOORPLAN
+set die_width 93.150
+set die_height 134.190
+set macro_halo 1.0
+set logic_channel 12.042
+set east_strip 10.044
+set utilization_target 54
+set pin_sides {
+  west  {lane_valid* lane_ready* lane_data* lane_sof* lane_eof*}
+  north {nd_*}
+  east  {xl_*}
+  south {clk rst_n scan_en scan_in* scan_out* lane_enable* ev_* lat_grant_max*}
+}
+set pin_layers {west M4 east M4 south M5 north M5}
+
+# SCAN
+set scan_chains 4
+set scan_band 5.4
+
+# PLACEMENT
+set place_density 0.62
+
+# ROUTING
+set min_route_layer M2
+set max_route_layer M5
+set supply_pin_layer M5

@@ -1,0 +1,83 @@
+# OUTLINE
+# The core stops 10 um inside the west and east edges and two rows inside the north and south edges.
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - 1.08}]
+initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" -core_area "$core_margin 1.08 $core_right $core_top"
+source $tracks_script
+
+# PARTITIONS
+# Ingress at the west end, then the four banks, with 12 um channels between them. The west channel holds
+# the crossbar and the context-load entry, the east region the write merger and the registers.
+set x $core_margin
+foreach name [concat [instances_of lane_ingress] [instances_of ctx_bank]] {
+  place_macro -macro_name $name -location "$x $partition_y" -orientation R0
+  set width [expr {[[[[ord::get_db_block] findInst $name] getMaster] getWidth] / 1000.0}]
+  set x [expr {$x + $width + $channel}]
+}
+
+# Routing over the partitions stays on M6 and M7. The blockage keeps 0.5 um off their edges,
+# where their pins are reached.
+set edge 500
+foreach name [concat [instances_of lane_ingress] [instances_of ctx_bank]] {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]
+  }
+}
+
+# RESERVED M7 TRACKS
+# Every third M7 track across the block belongs to the chip's north-south routes.
+set tech [ord::get_db_tech]
+set m7 [$tech findLayer M7]
+set m7_grid [[ord::get_db_block] findTrackGrid $m7]
+set m7_tracks [$m7_grid getGridX]
+set half_width [expr {[$m7 getWidth] / 2}]
+set die_top [expr {round($die_height * 1000)}]
+for {set track 0} {$track < [llength $m7_tracks]} {incr track 3} {
+  set center [lindex $m7_tracks $track]
+  odb::dbObstruction_create [ord::get_db_block] $m7 [expr {$center - $half_width}] 0 [expr {$center + $half_width}] $die_top
+}
+
+# TAPS AND HALOS
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+tap_bare_rows $tap_master
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and M5 straps for the top's own cells, M6 across everything to the partitions' M5 pins,
+# M7 on the tracks between the reserved ones, and the chip's M8 and M9, fed on M9.
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.1
+# M7 straps are one track wide, on the second and third track of each group of three.
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 5.376 -offset 0.004
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Wider via pitches above M6 keep the cuts to the deck's spacing.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partitions -macro -cells $partitions -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
+
+# The platform gives M8 and M9 no resistance, which stops the grid's drop analysis (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# PINS
+source flow/sas_rx/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,46 @@
+set design sas_rx
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+
+# SYNTHESIS
+# The partitions are hardened apart and stand here as black boxes.
+set rtl_files [concat \
+  $rtl_dir/sas_rx.v \
+  [lsort [glob -nocomplain $rtl_dir/top_*.v]] \
+  $rtl_dir/clock_gate.v]
+set blackbox_files [list $rtl_dir/lane_ingress.v $rtl_dir/ctx_bank.v]
+set partitions {lane_ingress ctx_bank}
+set partition_parameters {TAGS_PER_BANK}
+set synth_flavours {L}
+set clock_gate_min_flops 8
+
+# FLOORPLAN
+set die_width 667.494
+set die_height 145.260
+set core_margin 10.044
+set partition_y 5.400
+set channel 11.934
+set macro_halo 1.0
+set pin_sides {
+  west  {lane_*}
+  north {ctx_* nd_* s_axil_*}
+  east  {m_axi_* cpl_*}
+  south {clk rst_n axil_clken scan_*}
+}
+set pin_layers {west M4 east M4 south M5 north M5}
+
+# SCAN
+# Top flops join the twelve chains in order from west to east, ahead of the partition each chain enters.
+set scan_chains 12
+set scan_band 200.0
+
+# PLACEMENT
+set place_density 0.60
+# The top's long nets run over the partitions on M6 and M7, as the bus plan has them, so its
+# signal wires are estimated with those layers' resistance and capacitance.
+set signal_rc_layers {M6 M7}
+
+# ROUTING
+set min_route_layer M2
+set max_route_layer M7
+set supply_pin_layer M9
+set reserved_layer M7

@@ -1,0 +1,48 @@
+source flow/lib/kit.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/reports.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out $::env(BUILD_DIR)
+set_thread_count 4
+
+# DESIGN
+read_db $out/floorplan.odb
+read_timing_views SS $partitions
+read_sdc constraints/$design.func.sdc
+source $rc_script
+if {[info exists signal_rc_layers]} {
+  set_wire_rc -signal -layers $signal_rc_layers
+}
+set_routing_layers -signal $min_route_layer-$max_route_layer
+set_dont_use $dont_use_cells
+
+# FIRST PLACEMENT, SCAN CHAINS AND PINS
+# Chains are stitched by this placement, ahead of the timing-driven one, which buffers nets
+# (a scan input's net to a partition among them).
+global_placement -skip_io -density $place_density
+scan_stitch [scan_order $scan_band] $scan_chains
+source flow/$design/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+if {![check_setup -verbose]} {
+  error "Timing constraints are incomplete: see check_setup above"
+}
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout capacitance slew} > $out/place_paths.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_stage $out/place_report.txt
+write_db $out/place.odb
