@@ -62,13 +62,20 @@ module sas_rx #(
 
   // CLOCKS AND RESETS
 
-  wire axil_clk;
-  wire ingress_rst_n;
+  // Copies of the stretched top reset, one per region, with copy k for bank k of the crossbar
+  localparam CONTEXT_REGION = 4;
+  localparam MERGER_REGION = 5;
+  localparam MARKS_REGION = 6;
+  localparam REGISTER_REGION = 7;
+
+  wire       axil_clk;
+  wire       ingress_rst_n;
   wire [3:0] bank_rst_n;
-  wire core_rst_n;
-  wire top_rst_n;
-  wire top_run_next;
-  wire axi_rst_n;
+  wire       core_rst_n;
+  wire [7:0] top_rst_n;
+  wire       top_run_next;
+  wire [1:0] ports_open;    // west (lanes, nd_, ctx_) and east (cpl_, registers)
+  wire       axi_rst_n;
 
   clock_gate u_axil_gate (
     .clk         (clk),
@@ -77,7 +84,9 @@ module sas_rx #(
     .gated_clk   (axil_clk)
   );
 
-  top_reset u_reset (
+  top_reset #(
+    .REGIONS (8)
+  ) u_reset (
     .clk           (clk),
     .rst_n         (rst_n),
     .m_axi_aresetn (m_axi_aresetn),
@@ -86,6 +95,7 @@ module sas_rx #(
     .core_rst_n    (core_rst_n),
     .top_rst_n     (top_rst_n),
     .top_run_next  (top_run_next),
+    .ports_open    (ports_open),
     .axi_rst_n     (axi_rst_n)
   );
 
@@ -112,6 +122,20 @@ module sas_rx #(
   wire [3:0]   ev_crc_error;
   wire [3:0]   ev_abort;
   wire [3:0]   lat_grant_max;
+  wire [3:0]   lane_ready_ingress;
+  wire         nd_valid_ingress;
+
+  // PORT GATES
+
+  // The lane, non-data and context ports close at the first edge that samples
+  // rst_n low and open when the top leaves its stretched reset. Both sides of
+  // each handshake are gated, so the ingress never takes a dword or hands
+  // over a beat that the port does not show as taken.
+  wire [3:0] lane_valid_open = lane_valid & {4{ports_open[0]}};
+  wire       nd_ready_open = nd_ready & ports_open[0];
+
+  assign lane_ready = lane_ready_ingress & {4{ports_open[0]}};
+  assign nd_valid = nd_valid_ingress & ports_open[0];
 
   lane_ingress u_ingress (
     .clk           (clk),
@@ -119,14 +143,14 @@ module sas_rx #(
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0]),
-    .lane_valid    (lane_valid),
-    .lane_ready    (lane_ready),
+    .lane_valid    (lane_valid_open),
+    .lane_ready    (lane_ready_ingress),
     .lane_data     (lane_data),
     .lane_sof      (lane_sof),
     .lane_eof      (lane_eof),
     .lane_enable   (lane_enable),
-    .nd_valid      (nd_valid),
-    .nd_ready      (nd_ready),
+    .nd_valid      (nd_valid_ingress),
+    .nd_ready      (nd_ready_open),
     .nd_data       (nd_data),
     .nd_last       (nd_last),
     .nd_lane       (nd_lane),
@@ -164,8 +188,9 @@ module sas_rx #(
 
   top_context_entry u_context (
     .clk             (clk),
-    .rst_n           (top_rst_n),
+    .rst_n           (top_rst_n[CONTEXT_REGION]),
     .run_next        (top_run_next),
+    .port_open       (ports_open[0]),
     .scan_en         (scan_en),
     .ctx_valid       (ctx_valid),
     .ctx_ready       (ctx_ready),
@@ -186,7 +211,7 @@ module sas_rx #(
         .BANK (bank)
       ) u_arbiter (
         .clk             (clk),
-        .rst_n           (top_rst_n),
+        .rst_n           (top_rst_n[bank]),
         .lane_request    (xl_req),
         .lane_bank       (xl_bank),
         .lane_length     (xl_len),
@@ -203,7 +228,7 @@ module sas_rx #(
 
       top_bank_selector u_selector (
         .clk            (clk),
-        .rst_n          (top_rst_n),
+        .rst_n          (top_rst_n[bank]),
         .grant          (bank_grant[4*bank +: 4]),
         .lane_granted   (xl_gnt),
         .lane_valid     (xl_valid),
@@ -381,12 +406,20 @@ module sas_rx #(
 
   wire write_error;
   wire completion;
+  wire cpl_valid_merger;
+
+  // The completion port closes and opens with the others
+  wire cpl_ready_open = cpl_ready & ports_open[1];
+
+  assign cpl_valid = cpl_valid_merger & ports_open[1];
 
   top_write_merger #(
     .TAGS_PER_BANK (TAGS_PER_BANK)
   ) u_merger (
     .clk            (clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[MERGER_REGION]),
+    .marks_rst_n    (top_rst_n[MARKS_REGION]),
+    .m_axi_aresetn  (m_axi_aresetn),
     .axi_rst_n      (axi_rst_n),
     .scan_en        (scan_en),
     .wr_req         (wr_req),
@@ -414,8 +447,8 @@ module sas_rx #(
     .m_axi_bready   (m_axi_bready),
     .m_axi_bid      (m_axi_bid),
     .m_axi_bresp    (m_axi_bresp),
-    .cpl_valid      (cpl_valid),
-    .cpl_ready      (cpl_ready),
+    .cpl_valid      (cpl_valid_merger),
+    .cpl_ready      (cpl_ready_open),
     .cpl_data       (cpl_data),
     .context_return (context_return),
     .write_error    (write_error),
@@ -464,7 +497,7 @@ module sas_rx #(
   top_registers u_registers (
     .clk            (clk),
     .axil_clk       (axil_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[REGISTER_REGION]),
     .axil_rst_n     (s_axil_aresetn),
     .write_valid    (write_valid),
     .write_word     (write_word),
@@ -473,7 +506,7 @@ module sas_rx #(
     .read_word      (read_word),
     .read_data      (read_data),
     .bank_init_done (init_done),
-    .core_running   (top_rst_n),
+    .core_running   (ports_open[1]),
     .stage_latency  (lat_stage_max),
     .grant_latency  (lat_grant_max),
     .counter_select (counter_select),
@@ -483,7 +516,7 @@ module sas_rx #(
 
   top_event_counters u_counters (
     .clk         (clk),
-    .rst_n       (top_rst_n),
+    .rst_n       (top_rst_n[REGISTER_REGION]),
     .frame_good  (ev_frame_good),
     .crc_error   (ev_crc_error),
     .abort       (ev_abort),

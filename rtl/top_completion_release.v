@@ -11,7 +11,7 @@ module top_completion_release (
   output wire         operation,
   output wire [1:0]   operation_bank,
   output wire [9:0]   operation_tag,
-  output wire         completion,      // event pulse
+  output reg          completion,      // event pulse, one cycle after the take
   output reg          cpl_valid,
   input  wire         cpl_ready,
   output reg  [31:0]  cpl_data
@@ -114,7 +114,13 @@ module top_completion_release (
 
   wire take = cpl_valid & cpl_ready;
 
-  assign completion = take;
+  // The take is registered, so cpl_ready does not reach the counter
+  always @(posedge clk) begin
+    if (!rst_n)
+      completion <= 1'b0;
+    else
+      completion <= take;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -3,6 +3,7 @@ module top_context_entry (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         run_next,         // top leaves reset at the next edge
+  input  wire         port_open,        // low from the first edge that samples rst_n low
   input  wire         scan_en,
   input  wire         ctx_valid,
   output wire         ctx_ready,
@@ -24,12 +25,13 @@ module top_context_entry (
 
   // INPUT REGISTER
 
-  // ctx_ready is one register that says the input register is free. A ready
-  // picked by ctx_tag would put a port-to-port path between two 450 ps
-  // budgets, which leaves no time for the select.
-  assign ctx_ready = ready;
+  // ctx_ready is one register that says the input register is free, gated
+  // with the port gate so that nothing is taken once rst_n has been sampled
+  // low. A ready picked by ctx_tag would put a port-to-port path between two
+  // 450 ps budgets, which leaves no time for the select.
+  assign ctx_ready = ready & port_open;
 
-  wire       accept = ctx_valid & ready;
+  wire       accept = ctx_valid & ctx_ready;
   wire [3:0] move;
   wire       entry_leaves = |move;
   wire       entry_valid_next = (entry_valid & ~entry_leaves) | accept;

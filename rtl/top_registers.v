@@ -11,7 +11,7 @@ module top_registers (
   input  wire [5:0]  read_word,
   output wire [31:0] read_data,
   input  wire [3:0]  bank_init_done,
-  input  wire        core_running,
+  input  wire        core_running,     // core out of reset, from the port gate
   input  wire [15:0] stage_latency,    // lat_stage_max of each bank
   input  wire [3:0]  grant_latency,    // lat_grant_max
   output wire [3:0]  counter_select,
@@ -63,7 +63,9 @@ module top_registers (
 
   // Counters and status are clk registers read straight into the axil_clk
   // read data register, so a read sees the value of the clk cycle that ends
-  // at the sampling edge.
+  // at the sampling edge. The stretched reset reaches the core registers
+  // only a few cycles after rst_n, so core_running forces their reads to
+  // zero from the first cycle after rst_n is sampled low.
   wire counter_word = (read_word >= WORD_FIRST_COUNTER) & (read_word <= WORD_LAST_COUNTER);
 
   assign counter_select = read_word[3:0] - WORD_FIRST_COUNTER[3:0];
@@ -74,9 +76,9 @@ module top_registers (
     case (read_word)
       WORD_ID:       value = IDENTIFICATION;
       WORD_CONTROL:  value = {28'd0, control};
-      WORD_STATUS:   value = {27'd0, core_running, bank_init_done};
-      WORD_LATENCY:  value = {20'd0, grant_max, 4'd0, stage_max};
-      default:       value = counter_word ? counter_value : 32'd0;
+      WORD_STATUS:   value = {27'd0, core_running, bank_init_done & {4{core_running}}};
+      WORD_LATENCY:  value = {20'd0, grant_max, 4'd0, stage_max} & {32{core_running}};
+      default:       value = counter_value & {32{counter_word & core_running}};
     endcase
   end
 

@@ -1,17 +1,19 @@
-// Reset input registers, partition reset pipelines and the stretched top reset.
+// Reset input registers, partition reset pipelines, the stretched top reset tree and the port gates.
 module top_reset #(
   parameter RST_PIPE    = 3,
-  parameter RST_STRETCH = 16
+  parameter RST_STRETCH = 16,
+  parameter REGIONS     = 8
 ) (
-  input  wire       clk,
-  input  wire       rst_n,
-  input  wire       m_axi_aresetn,
-  output wire       ingress_rst_n,
-  output wire [3:0] bank_rst_n,
-  output reg        core_rst_n,     // rst_n after one register
-  output reg        top_rst_n,      // stretched reset of the top's own logic
-  output wire       top_run_next,   // top_rst_n one cycle ahead
-  output reg        axi_rst_n       // m_axi_aresetn after one register
+  input  wire               clk,
+  input  wire               rst_n,
+  input  wire               m_axi_aresetn,
+  output wire               ingress_rst_n,
+  output wire [3:0]         bank_rst_n,
+  output reg                core_rst_n,     // rst_n after one register
+  output wire [REGIONS-1:0] top_rst_n,      // stretched reset, one copy per top region
+  output reg                top_run_next,   // top_rst_n one cycle ahead
+  output wire [1:0]         ports_open,     // west and east copies
+  output reg                axi_rst_n       // m_axi_aresetn after one register
 );
 
   reg [RST_PIPE-1:0] ingress_pipe;
@@ -26,7 +28,9 @@ module top_reset #(
 
   // PARTITION PIPELINES
 
-  // One chain per partition, so each chain can be placed along its own route
+  // One chain per partition, so each chain can be placed along its own route.
+  // The keep attribute stops synthesis from merging the equal chains.
+  (* keep *)
   always @(posedge clk) begin
     ingress_pipe <= {ingress_pipe[RST_PIPE-2:0], core_rst_n};
   end
@@ -38,6 +42,7 @@ module top_reset #(
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
       reg [RST_PIPE-1:0] bank_pipe;
 
+      (* keep *)
       always @(posedge clk) begin
         bank_pipe <= {bank_pipe[RST_PIPE-2:0], core_rst_n};
       end
@@ -60,10 +65,53 @@ module top_reset #(
       stretch_count <= stretch_count + 6'd1;
   end
 
-  assign top_run_next = core_rst_n & (stretch_count == RST_STRETCH);
+  // The count reaches RST_STRETCH at the next edge
+  wire stretch_ending = core_rst_n & (stretch_count >= RST_STRETCH - 1);
 
   always @(posedge clk) begin
-    top_rst_n <= top_run_next;
+    if (!rst_n)
+      top_run_next <= 1'b0;
+    else
+      top_run_next <= stretch_ending;
   end
+
+  // One register per region, all one stage from top_run_next, so every copy
+  // asserts and releases in the same cycle. They are kept apart in synthesis
+  // like the partition chains.
+  genvar region;
+  generate
+    for (region = 0; region < REGIONS; region = region + 1) begin : g_region
+      reg copy;
+
+      (* keep *)
+      always @(posedge clk) begin
+        copy <= top_run_next;
+      end
+
+      assign top_rst_n[region] = copy;
+    end
+  endgenerate
+
+  // PORT GATES
+
+  // Every rst_n handshake at the ports is gated with these. They fall at the
+  // first edge that samples rst_n low, ahead of the top reset, and rise in the
+  // cycle in which every top_rst_n copy releases.
+  genvar side;
+  generate
+    for (side = 0; side < 2; side = side + 1) begin : g_open
+      reg open;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n)
+          open <= 1'b0;
+        else
+          open <= top_run_next;
+      end
+
+      assign ports_open[side] = open;
+    end
+  endgenerate
 
 endmodule

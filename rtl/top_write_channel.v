@@ -2,6 +2,7 @@
 module top_write_channel (
   input  wire         clk,
   input  wire         scan_en,
+  input  wire         m_axi_aresetn,   // port, resets the channel valids
   input  wire         axi_rst_n,       // registered m_axi_aresetn
   input  wire         core_rst_n,      // stretched top reset
   input  wire         address_push,
@@ -16,7 +17,7 @@ module top_write_channel (
   output wire [1:0]   response_id,
   output wire         response_error,
   input  wire         response_take,
-  output wire         write_error,
+  output reg          write_error,     // event pulse, one cycle after the response
   output reg          m_axi_awvalid,
   input  wire         m_axi_awready,
   output reg  [1:0]   m_axi_awid,
@@ -40,6 +41,7 @@ module top_write_channel (
   reg [1:0]  queue_read;
   reg [2:0]  queue_count;
   reg [7:0]  beat_count;
+  reg        skid_valid;       // a beat waits behind the W port register
 
   // ADDRESS CHANNEL
 
@@ -47,21 +49,26 @@ module top_write_channel (
 
   assign address_free = ~m_axi_awvalid & (queue_count != 3'd4);
 
+  // The valid takes the port reset directly, so it is low from the first
+  // edge that samples m_axi_aresetn low. The rest of the channel follows one
+  // cycle later from the registered copy, which also holds off every push and
+  // beat in that cycle.
   always @(posedge clk) begin
-    if (!axi_rst_n) begin
+    if (!m_axi_aresetn)
       m_axi_awvalid <= 1'b0;
-      address_old <= 1'b0;
-    end else begin
-      if (address_push)
-        m_axi_awvalid <= 1'b1;
-      else if (m_axi_awready)
-        m_axi_awvalid <= 1'b0;
+    else if (address_push)
+      m_axi_awvalid <= 1'b1;
+    else if (m_axi_awready)
+      m_axi_awvalid <= 1'b0;
+  end
 
-      if (address_push)
-        address_old <= 1'b0;
-      else if (!core_rst_n && m_axi_awvalid)
-        address_old <= 1'b1;
-    end
+  always @(posedge clk) begin
+    if (!axi_rst_n)
+      address_old <= 1'b0;
+    else if (address_push)
+      address_old <= 1'b0;
+    else if (!core_rst_n && m_axi_awvalid)
+      address_old <= 1'b1;
   end
 
   wire address_clk;
@@ -91,25 +98,18 @@ module top_write_channel (
   wire       head_zero = queue_zero[queue_read];
   wire       head_last = (beat_count == head_length);
   wire       beat_available = head_valid & (head_zero | ~fifo_empty);
-  wire       output_free = ~m_axi_wvalid | m_axi_wready;
-  wire       beat_load = axi_rst_n & beat_available & output_free;
+  wire       beat_load = axi_rst_n & beat_available & ~skid_valid;
 
   assign fifo_pop = beat_load & ~head_zero;
 
   always @(posedge clk) begin
     if (!axi_rst_n) begin
-      m_axi_wvalid <= 1'b0;
       beat_count <= 8'd0;
       queue_write <= 2'd0;
       queue_read <= 2'd0;
       queue_count <= 3'd0;
       queue_zero <= 4'd0;
     end else begin
-      if (beat_load)
-        m_axi_wvalid <= 1'b1;
-      else if (m_axi_wready)
-        m_axi_wvalid <= 1'b0;
-
       if (beat_load)
         beat_count <= head_last ? 8'd0 : beat_count + 8'd1;
 
@@ -131,19 +131,59 @@ module top_write_channel (
       queue_length[8*queue_write +: 8] <= length;
   end
 
-  wire beat_clk;
+  // W OUTPUT STAGE
 
-  clock_gate u_beat_gate (
+  // Two entries, the port register and a skid register behind it. The queue
+  // and the FIFO see only the skid valid, so m_axi_wready reaches no more
+  // than the two valids and the two clock gate enables.
+  wire [144:0] beat = head_zero ? {144'd0, head_last} : {fifo_head, head_last};
+  wire         output_free = ~m_axi_wvalid | m_axi_wready;
+  wire         output_load = output_free & (skid_valid | beat_load);
+  wire         skid_load = beat_load & ~output_free;
+
+  always @(posedge clk) begin
+    if (!m_axi_aresetn) begin
+      m_axi_wvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_free)
+        m_axi_wvalid <= skid_valid | beat_load;
+
+      if (output_free)
+        skid_valid <= 1'b0;
+      else if (beat_load)
+        skid_valid <= 1'b1;
+    end
+  end
+
+  wire         skid_clk;
+  reg  [144:0] skid_beat;
+
+  clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (beat_load),
+    .enable      (skid_load),
     .test_enable (scan_en),
-    .gated_clk   (beat_clk)
+    .gated_clk   (skid_clk)
   );
 
-  always @(posedge beat_clk) begin
-    m_axi_wdata <= head_zero ? 128'd0 : fifo_head[143:16];
-    m_axi_wstrb <= head_zero ? 16'd0 : fifo_head[15:0];
-    m_axi_wlast <= head_last;
+  always @(posedge skid_clk) begin
+    skid_beat <= beat;
+  end
+
+  wire         output_clk;
+  wire [144:0] output_beat = skid_valid ? skid_beat : beat;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk) begin
+    m_axi_wdata <= output_beat[144:17];
+    m_axi_wstrb <= output_beat[16:1];
+    m_axi_wlast <= output_beat[0];
   end
 
   // RESPONSE CHANNEL
@@ -160,8 +200,6 @@ module top_write_channel (
   wire stage_absorb = stage_valid & old_waiting[stage_id];
   wire stage_leave = stage_valid & (stage_absorb | response_take | ~core_rst_n);
   wire stage_next = (stage_valid & ~stage_leave) | response_handshake;
-
-  assign write_error = response_handshake & (m_axi_bresp != 2'd0);
 
   assign response_valid = stage_valid & ~stage_absorb & core_rst_n;
   assign response_id = stage_id;
@@ -182,6 +220,14 @@ module top_write_channel (
       stage_id <= m_axi_bid;
       stage_error <= (m_axi_bresp != 2'd0);
     end
+  end
+
+  // The error event is registered, so the port does not reach the counter
+  always @(posedge clk) begin
+    if (!axi_rst_n)
+      write_error <= 1'b0;
+    else
+      write_error <= response_handshake & (m_axi_bresp != 2'd0);
   end
 
   // The address handshake is counted one cycle late, off the port

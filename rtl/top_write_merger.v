@@ -4,6 +4,8 @@ module top_write_merger #(
 ) (
   input  wire         clk,
   input  wire         rst_n,            // stretched top reset
+  input  wire         marks_rst_n,      // stretched top reset, copy for the error marks
+  input  wire         m_axi_aresetn,
   input  wire         axi_rst_n,        // registered m_axi_aresetn
   input  wire         scan_en,
   input  wire [3:0]   wr_req,
@@ -149,6 +151,7 @@ module top_write_merger #(
   top_write_channel u_channel (
     .clk            (clk),
     .scan_en        (scan_en),
+    .m_axi_aresetn  (m_axi_aresetn),
     .axi_rst_n      (axi_rst_n),
     .core_rst_n     (rst_n),
     .address_push   (address_push),
@@ -266,7 +269,7 @@ module top_write_merger #(
     .TAGS_PER_BANK (TAGS_PER_BANK)
   ) u_marks (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (marks_rst_n),
     .scan_en        (scan_en),
     .operation      (set_valid | release_operation),
     .operation_set  (set_valid),
