@@ -917,7 +917,11 @@ The event counters and LATENCY run on ``clk`` and are reset by ``rst_n``. A
 counter is 32 bits and wraps, and every event counts, so several in one cycle
 add up. A read returns the whole value that the counter held in one ``clk``
 cycle, the cycle that ends at the ``axil_clk`` edge that loads the read data.
-An event in that cycle or later is returned by the next read.
+An event in that cycle or later is returned by the next read. COMPLETIONS and
+WRITE_ERRORS take their event through one more register, because their events
+come straight from port handshakes. A completion beat taken on ``cpl_`` in
+cycle c, or an error response taken on B in cycle c, is therefore held by the
+counter from cycle c + 2 on.
 
 
 Resets
