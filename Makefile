@@ -20,7 +20,7 @@ VIEWS_sas_rx := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(foreach c,$(C
 
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: FORCE ci ci-flow check-floorplan-case
+.PHONY: FORCE ci ci-flow check-floorplan-case model
 
 # A stage reruns when the content of its inputs changes: each stage keeps a hash of its inputs,
 # rewritten only when it differs, and make compares the stage's output with that file.
@@ -114,3 +114,7 @@ ci-flow: place-ctx_bank check-floorplan-ctx_bank
 # Landing checks as CI runs them
 ci:
 	bash scripts/ci.sh
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model all
