@@ -14,6 +14,15 @@ sdc = ["constraints/lane_ingress.func.sdc"]
 name = "shift"
 sdc = ["constraints/lane_ingress.shift.sdc"]
 
+# The bench runs the whole top, so the banks' memories need their models here too
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
