@@ -355,7 +355,8 @@ AXI4 write master
      - out
      - 1
      - ``clk``
-     - High while ``rst_n`` alone is low and responses are owed.
+     - While ``rst_n`` alone is low and responses are owed, high except in the
+       cycle after each response is taken.
      - 550 ps
    * - ``m_axi_bid[1:0]``
      - in
@@ -946,10 +947,12 @@ and it is never taken and lost. The top's stretched reset ends 17 cycles after
        ``ctx_ready``, ``nd_valid`` and ``cpl_valid`` are low and the event
        counters, STATUS and LATENCY read 0. A packet on ``nd_`` is cut
        without ``nd_last``, and a completion on ``cpl_`` is withdrawn. A
-       burst whose AW was presented is finished, with every
-       remaining beat at ``m_axi_wstrb`` 0 and ``m_axi_wlast`` on its last
-       beat. No new AW is presented. ``m_axi_bready`` is high until every
-       response owed has been taken. CONTROL and the AXI4-Lite port are not
+       burst whose AW was presented is finished with ``m_axi_wlast`` on its
+       last beat. Beats whose data was still held in the W path go out as
+       they are, and every beat whose data was lost goes at
+       ``m_axi_wstrb`` 0, so once a beat of the burst has gone with strobes
+       low, the rest do too. No new AW is presented. Every response owed is
+       taken, with ``m_axi_bready`` high except in the cycle after each one. CONTROL and the AXI4-Lite port are not
        affected.
      - ``lane_ready``, ``ctx_ready``, ``nd_valid`` and ``cpl_valid`` stay low
        until the stretched reset has ended. Every context is invalid, so

@@ -8,6 +8,7 @@ package sas_rx_model_pkg;
   localparam int SWEEP_CYCLES = 256;
   localparam int RESET_SETTLE = 16;   // cycles for rst_n to reach every register behind a port
   localparam int SKIP_LIMIT = 2;      // bursts one bank can lose to one m_axi_aresetn
+  localparam int STRETCH_CYCLES = 17; // the top leaves reset this long after rst_n is sampled high
 
   // COMPLETION STATUS
   localparam int STATUS_OK = 0;
@@ -321,6 +322,8 @@ package sas_rx_model_pkg;
     bit [31:0] rdata;
     bit [1:0] resp;
     longint sampled;
+    bit answer_seen;
+    longint answered;    // edge that loaded the read data or presented the write response
   endclass
 
   // EXPECTED COMPLETION
@@ -347,6 +350,14 @@ package sas_rx_model_pkg;
     endfunction
   endclass
 
+  // ONE COUNTED EVENT
+  class counter_event;
+    int index;
+    longint cause;
+    longint earliest;    // first cycle whose read may show it
+    longint latest;      // first cycle whose read must show it, 0 if unbounded
+  endclass
+
   // EXPECTED NON-DATA PACKET
   class nd_packet;
     int lane;
@@ -365,6 +376,11 @@ package sas_rx_model_pkg;
 
     // registers
     bit [31:0] counters [NUM_COUNTERS];
+    counter_event events [$];
+    counter_event old_events [$];  // before the last rst_n
+    longint reset_edge;      // edge that sampled rst_n low
+    longint reset_rise;      // edge that sampled it high again, 0 while low
+    longint event_window;    // settle bound for events timed inside the block, 0 for none
     bit [31:0] control;
     int bank_frames;       // data frames handed to a bank since rst_n
 
@@ -417,7 +433,60 @@ package sas_rx_model_pkg;
 
     function new();
       control = CONTROL_RESET;
+      reset_edge = 0;
+      reset_rise = 0;
+      event_window = 0;
       core_clear();
+    endfunction
+
+    // Every counter is held in reset from the edge that samples rst_n low until the stretched reset ends, so an
+    // event in that time is lost. COMPLETIONS and WRITE_ERRORS take a port handshake of cycle c through one more
+    // register and hold it from c + 2. The others hold an event from the cycle after its pulse, which comes
+    // after the lane dword that decides it.
+    function bit counters_held();
+      if (reset_edge == 0 || now < reset_edge)
+        return 0;
+      return reset_rise == 0 || now <= reset_rise + STRETCH_CYCLES;
+    endfunction
+
+    function void count(int index);
+      counter_event e;
+      if (counters_held())
+        return;
+      counters[index]++;
+      e = new();
+      e.index = index;
+      e.cause = now;
+      if (index == CNT_COMPLETIONS || index == CNT_WRITE_ERRORS) begin
+        e.earliest = now + 2;
+        e.latest = now + 2;
+      end else begin
+        e.earliest = now + 1;
+        e.latest = (event_window > 0) ? now + event_window : 0;
+      end
+      events.push_back(e);
+    endfunction
+
+    // range a counter read may return, for the read data loaded at edge x
+    function void read_bounds(int index, longint x, output longint low, output longint high);
+      counter_event list [$];
+      low = 0;
+      high = 0;
+      if (x > reset_edge)
+        list = events;
+      else
+        list = old_events;
+      for (int i = 0; i < list.size(); i++)
+        if (list[i].index == index) begin
+          if (list[i].earliest <= x)
+            high++;
+          if (list[i].latest != 0 && list[i].latest <= x)
+            low++;
+        end
+    endfunction
+
+    function void core_reset_end(longint edge_high);
+      reset_rise = edge_high;
     endfunction
 
     function void error(string text);
@@ -427,6 +496,8 @@ package sas_rx_model_pkg;
     function void core_clear();
       for (int i = 0; i < NUM_COUNTERS; i++)
         counters[i] = 0;
+      old_events = events;
+      events.delete();
       contexts.delete();
       bank_frames = 0;
       for (int lane = 0; lane < 4; lane++) begin
@@ -455,7 +526,7 @@ package sas_rx_model_pkg;
     function void lane_dword(int lane, bit [31:0] word, bit sof, bit eof, frame source);
       if (sof) begin
         if (lane_in_frame[lane])
-          counters[CNT_ABORTS]++;
+          count(CNT_ABORTS);
         lane_in_frame[lane] = 1;
         lane_words[lane].delete();
         lane_source[lane] = source;
@@ -468,7 +539,7 @@ package sas_rx_model_pkg;
         finish_frame(lane);
       end else if (lane_words[lane].size() == MAX_FRAME_DWORDS) begin
         lane_in_frame[lane] = 0;
-        counters[CNT_ABORTS]++;
+        count(CNT_ABORTS);
       end
     endfunction
 
@@ -482,14 +553,14 @@ package sas_rx_model_pkg;
       n = lane_words[lane].size();
       frames_done[lane]++;
       if (n < 7) begin
-        counters[CNT_CRC_ERRORS]++;
+        count(CNT_CRC_ERRORS);
         return;
       end
       crc = 32'hFFFF_FFFF;
       for (int i = 0; i < n - 1; i++)
         crc = crc_update(crc, lane_words[lane][i]);
       if (~crc != lane_words[lane][n - 1]) begin
-        counters[CNT_CRC_ERRORS]++;
+        count(CNT_CRC_ERRORS);
         return;
       end
       kind = lane_words[lane][0][31:24];
@@ -503,13 +574,13 @@ package sas_rx_model_pkg;
       end
       if (kind == TYPE_DATA) begin
         if (length > MAX_DATA_BYTES || length == 0) begin
-          counters[CNT_ABORTS]++;
+          count(CNT_ABORTS);
           return;
         end
-        counters[CNT_FRAMES_GOOD]++;
+        count(CNT_FRAMES_GOOD);
         bank_frame(lane, lane_words[lane][4][31:16], lane_words[lane][5], length, payload, lane_source[lane]);
       end else begin
-        counters[CNT_FRAMES_GOOD]++;
+        count(CNT_FRAMES_GOOD);
         expect_nd(lane, lane_words[lane], length, payload);
       end
       if (lane_source[lane] != null)
@@ -560,7 +631,7 @@ package sas_rx_model_pkg;
       bank = int'(tag[1:0]);
       bank_frames++;
       if (!context_valid(tag)) begin
-        counters[CNT_UNKNOWN_TAGS]++;
+        count(CNT_UNKNOWN_TAGS);
         return;
       end
       c = contexts[int'(tag)];
@@ -571,7 +642,7 @@ package sas_rx_model_pkg;
       size = c.frame_size();
       slot = longint'(offset) / size;
       if (longint'(offset) % size != 0 || length > size || slot >= 64) begin
-        counters[CNT_SLOT_ERRORS]++;
+        count(CNT_SLOT_ERRORS);
         c.valid = 0;
         e = new_completion(bank, lane, tag[11:0], STATUS_SLOT_ERROR, c.received, c);
         if (!c.multi_lane && last_frame[bank][lane] != null)
@@ -579,11 +650,11 @@ package sas_rx_model_pkg;
         return;
       end
       if (longint'(offset) + length > c.expected) begin
-        counters[CNT_OVERRUNS]++;
+        count(CNT_OVERRUNS);
         return;
       end
       if (c.bitmap[slot]) begin
-        counters[CNT_DUPLICATES]++;
+        count(CNT_DUPLICATES);
         return;
       end
       c.bitmap[slot] = 1;
@@ -750,10 +821,25 @@ package sas_rx_model_pkg;
       lost_bursts++;
       if (b.cmd != null)
         b.cmd.write_error = 1;
-      if (b.owner != null)
+      if (b.owner != null) begin
         if (b.owner.next < b.owner.bursts.size())
           if (b.owner.bursts[b.owner.next] == b)
             b.owner.next++;
+        if (b.owner.next >= b.owner.bursts.size())
+          forget(b.owner);
+      end
+    endfunction
+
+    // a frame whose bursts are all lost expects nothing more
+    function void forget(wframe wf);
+      for (int set = 0; set < 2; set++) begin
+        if (current[set][wf.bank] == wf)
+          current[set][wf.bank] = null;
+        for (int lane = 0; lane < 4; lane++)
+          for (int i = pending[set][wf.bank][lane].size() - 1; i >= 0; i--)
+            if (pending[set][wf.bank][lane][i] == wf)
+              pending[set][wf.bank][lane].delete(i);
+      end
     endfunction
 
     function burst take(int set, int bank, bit [63:0] addr, int len, bit allow_skip);
@@ -870,10 +956,13 @@ package sas_rx_model_pkg;
     endfunction
 
     // AXI WRITE DATA
-    function void w_seen(bit [127:0] data, bit [15:0] strb, bit last);
+    // A beat may be taken before its AW only while that AW is presented, and never past its AWLEN.
+    function void w_seen(bit [127:0] data, bit [15:0] strb, bit last, bit aw_presented, int aw_len);
       if (open_bursts.size() == 0) begin
-        if (early_data.size() >= 256)
-          error("more than 256 W beats ahead of their AW");
+        if (!aw_presented)
+          error($sformatf("W beat %h (WSTRB %h, WLAST %0d) taken with no AW presented for its burst", data, strb, last));
+        else if (early_data.size() > aw_len)
+          error($sformatf("%0d W beats taken ahead of an AW with AWLEN %0d", early_data.size() + 1, aw_len));
         early_data.push_back(data);
         early_strb.push_back(strb);
         early_last.push_back(last);
@@ -947,7 +1036,7 @@ package sas_rx_model_pkg;
       b.b_cycle = now;
       b.resp = resp;
       if (resp != 2'b00) begin
-        counters[CNT_WRITE_ERRORS]++;
+        count(CNT_WRITE_ERRORS);
         if (b.cmd != null)
           b.cmd.write_error = 1;
       end
@@ -1054,7 +1143,7 @@ package sas_rx_model_pkg;
     endfunction
 
     function void completion_accepted();
-      counters[CNT_COMPLETIONS]++;
+      count(CNT_COMPLETIONS);
     endfunction
 
     // NON-DATA OUTPUT
@@ -1091,6 +1180,8 @@ package sas_rx_model_pkg;
 
     // RESETS
     function void core_reset(longint deadline);
+      reset_edge = now + 1;
+      reset_rise = 0;
       for (int bank = 0; bank < 4; bank++) begin
         current[1][bank] = current[0][bank];
         flush_completions[bank] = completions[bank];

@@ -183,6 +183,8 @@ module sas_rx_tb;
   longint awvalid_since;
   longint w_beats;
   longint aw_count;
+  longint aw_handshakes;           // since the last m_axi_aresetn
+  longint w_bursts_done;           // since the last m_axi_aresetn
 
   // sinks
   int cpl_percent;
@@ -192,6 +194,14 @@ module sas_rx_tb;
   bit cpl_in_view;
   longint cpl_count;
   longint nd_beats;
+  bit [31:0] cpl_log_value [$];    // every completion taken, in order
+  longint cpl_log_cycle [$];
+
+  // context port
+  longint ctx_accepts;
+  bit p_ctx_ready;
+  bit p_ctx_taken;
+  bit ctx_ready_at [1024];         // by cycle, for register reads
 
   // resets
   int core_reset_left;
@@ -203,6 +213,8 @@ module sas_rx_tb;
   bit maxi_low_before;
   longint maxi_fall;
   longint maxi_rise;
+  longint core_falls [$];          // edges that sampled rst_n low, and high again
+  longint core_rises [$];
 
   // AXI4-Lite master
   axil_op axil_queue [$];
@@ -275,6 +287,36 @@ module sas_rx_tb;
     return core_fall > 0 && cycle >= core_fall && (core_rise < core_fall || cycle <= core_rise + RESET_SETTLE);
   endfunction
 
+  // from the first cycle after rst_n is sampled low, to the end of the stretched reset or of rst_n itself
+  function automatic bit core_reset_at(longint when, bit stretched);
+    for (int i = core_falls.size() - 1; i >= 0; i--)
+      if (when > core_falls[i]) begin
+        if (i >= core_rises.size())
+          return 1;
+        return when <= core_rises[i] + (stretched ? STRETCH_CYCLES : 0);
+      end
+    return 0;
+  endfunction
+
+  // bursts whose AW was taken and whose response has not come
+  function automatic int owed_responses();
+    int count;
+    count = 0;
+    for (int bank = 0; bank < 4; bank++)
+      count += model.unanswered[bank].size();
+    return count;
+  endfunction
+
+  // the burst of the W beat on the port was under way when rst_n came
+  bit cut_zero_seen;                       // a beat with strobes low has gone for the burst now cut
+  bit p_b_taken;                           // a response was taken in the cycle before
+
+  function automatic bit cut_by_core_reset();
+    if (model.open_bursts.size() > 0)
+      return model.open_bursts[0].flush;
+    return m_axi_awvalid && awvalid_since <= core_fall;
+  endfunction
+
   function automatic bit maxi_window();
     return maxi_fall > 0 && cycle >= maxi_fall && (maxi_rise < maxi_fall || cycle <= maxi_rise + 1);
   endfunction
@@ -283,19 +325,23 @@ module sas_rx_tb;
   task automatic check_resets();
     if (!rst_n) begin
       core_low_run++;
-      if (core_low_run == 1)
+      if (core_low_run == 1) begin
         core_fall = cycle;
+        core_falls.push_back(cycle);
+      end
       if (core_low_run >= RESET_SETTLE) begin
         if (lane_ready != 4'b0000)
           fail($sformatf("lane_ready %b while rst_n has been low for %0d cycles", lane_ready, core_low_run));
         if (ctx_ready)
           fail($sformatf("ctx_ready high while rst_n has been low for %0d cycles", core_low_run));
-        if (m_axi_aresetn && !m_axi_bready)
+        if (m_axi_aresetn && !m_axi_bready && owed_responses() > 0 && !p_b_taken)
           fail("m_axi_bready low while rst_n is low; owed responses must be absorbed");
       end
     end else begin
       if (core_low_run > 0) begin
         core_rise = cycle;
+        core_rises.push_back(cycle);
+        model.core_reset_end(cycle);
         if (core_low_run >= RESET_SETTLE) begin
           if (lane_ready != 4'b0000)
             fail($sformatf("lane_ready %b in the first cycle after rst_n", lane_ready));
@@ -308,6 +354,36 @@ module sas_rx_tb;
     if (core_fall > 0 && cycle >= core_fall + RESET_SETTLE && (core_rise < core_fall || cycle < core_rise + SWEEP_CYCLES)
         && ctx_ready)
       fail($sformatf("ctx_ready high %0d cycles after rst_n rose, before any bitmap sweep could end", cycle - core_rise));
+
+    // every port of the rst_n domain closed from the first cycle after rst_n is sampled low
+    if (core_reset_at(cycle, 1)) begin
+      if (lane_ready != 4'b0000)
+        fail($sformatf("lane_ready %b %0d cycles after rst_n was sampled low at %0d, before the stretched reset ended",
+                       lane_ready, cycle - core_fall, core_fall));
+      if (ctx_ready)
+        fail($sformatf("ctx_ready high %0d cycles after rst_n was sampled low at %0d, before the stretched reset ended",
+                       cycle - core_fall, core_fall));
+      if (nd_valid)
+        fail($sformatf("nd_valid high %0d cycles after rst_n was sampled low at %0d, before the stretched reset ended",
+                       cycle - core_fall, core_fall));
+      if (cpl_valid)
+        fail($sformatf("cpl_valid high %0d cycles after rst_n was sampled low at %0d, before the stretched reset ended",
+                       cycle - core_fall, core_fall));
+    end
+    if (core_reset_at(cycle, 0) && m_axi_aresetn && !maxi_low_before && !m_axi_bready && owed_responses() > 0 && !p_b_taken)
+      fail($sformatf("m_axi_bready low with %0d responses owed, %0d cycles after rst_n was sampled low", owed_responses(),
+                     cycle - core_fall));
+
+    // ctx_ready is low after each request it takes, and outside a reset falls for no other reason
+    if (!core_reset_at(cycle, 1)) begin
+      if (p_ctx_taken && ctx_ready)
+        fail("ctx_ready high in the cycle after it took a request");
+      if (p_ctx_ready && !ctx_ready && !p_ctx_taken)
+        fail("ctx_ready fell without taking a request");
+    end
+    ctx_ready_at[cycle % 1024] = ctx_ready;
+    p_ctx_ready = ctx_ready;
+    p_ctx_taken = ctx_valid && ctx_ready;
 
     if (maxi_low_before) begin
       if (m_axi_awvalid)
@@ -361,6 +437,7 @@ module sas_rx_tb;
         fail("context request accepted that the bench did not send");
       end else begin
         model.ctx_accept(ctx_tag, ctx_data, ctx_current.cmd);
+        ctx_accepts++;
         ctx_current.done = 1;
         ctx_current.accepted = cycle;
         ctx_current = null;
@@ -382,8 +459,38 @@ module sas_rx_tb;
 
   task automatic monitor_axi();
     burst b;
-    if (m_axi_awvalid && (!p_awvalid || p_awready))
+    bit aw_taken;
+    if (m_axi_awvalid && (!p_awvalid || p_awready)) begin
       awvalid_since = cycle;
+      if (m_axi_aresetn && !maxi_low_before && core_reset_at(cycle, 1))
+        fail($sformatf("new AW (ID %0d, address %h) presented %0d cycles after rst_n was sampled low", m_axi_awid, m_axi_awaddr,
+                       cycle - core_fall));
+    end
+
+    // a burst's first W beat is never presented before its AW
+    if (m_axi_aresetn && !maxi_low_before && m_axi_wvalid && w_bursts_done >= aw_handshakes + (m_axi_awvalid ? 1 : 0))
+      fail($sformatf("W beat presented for burst %0d since m_axi_aresetn with %0d AW taken and %s", w_bursts_done + 1,
+                     aw_handshakes, m_axi_awvalid ? "one presented" : "none presented"));
+
+    // a burst cut by rst_n sends the beats still held in the W path as they are (the model checks their bytes), and
+    // once its first beat with strobes low has gone, every later beat of it has strobes low
+    if (m_axi_aresetn && !maxi_low_before && m_axi_wvalid && (!p_wvalid || p_wready) && core_fall > 0
+        && cycle > core_fall && cut_by_core_reset()) begin
+      if (m_axi_wstrb == 0)
+        cut_zero_seen = 1'b1;
+      else if (cut_zero_seen)
+        fail($sformatf("W beat with WSTRB %h presented %0d cycles after rst_n was sampled low, after a beat with strobes low of the burst it cut",
+                       m_axi_wstrb, cycle - core_fall));
+    end
+    if (m_axi_wvalid && m_axi_wready && m_axi_wlast)
+      cut_zero_seen = 1'b0;
+    p_b_taken = m_axi_bvalid && m_axi_bready;
+
+    aw_taken = m_axi_awvalid && m_axi_awready && m_axi_aresetn;
+    if (aw_taken)
+      aw_handshakes++;
+    if (m_axi_wvalid && m_axi_wready && m_axi_wlast && m_axi_aresetn)
+      w_bursts_done++;
     if (m_axi_awvalid && m_axi_awready && m_axi_aresetn) begin
       aw_count++;
       b = model.aw_seen(m_axi_awid, m_axi_awaddr, int'(m_axi_awlen), awvalid_since);
@@ -392,7 +499,7 @@ module sas_rx_tb;
     end
     if (m_axi_wvalid && m_axi_wready && m_axi_aresetn) begin
       w_beats++;
-      model.w_seen(m_axi_wdata, m_axi_wstrb, m_axi_wlast);
+      model.w_seen(m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_awvalid && !aw_taken, int'(m_axi_awlen));
     end
     while (model.finished_bursts.size() > 0) begin
       b = model.finished_bursts.pop_front();
@@ -437,6 +544,8 @@ module sas_rx_tb;
       if (cpl_ready) begin
         model.completion_accepted();
         cpl_count++;
+        cpl_log_value.push_back(cpl_data);
+        cpl_log_cycle.push_back(cycle);
         cpl_in_view = 0;
       end
     end else begin
@@ -529,6 +638,12 @@ module sas_rx_tb;
       if (writing) begin
         if (s_axil_bvalid && !(axil_aw_done && axil_w_done))
           fail("s_axil_bvalid before both the address and the data were accepted");
+        // the write has taken effect by the edge that presented its response
+        if (s_axil_bvalid && !op.answer_seen) begin
+          op.answer_seen = 1;
+          op.answered = cycle - 2;
+          axil_write_done(op);
+        end
         if (s_axil_awvalid && s_axil_awready)
           axil_aw_done = 1;
         if (s_axil_wvalid && s_axil_wready)
@@ -538,7 +653,6 @@ module sas_rx_tb;
           op.done = 1;
           if (s_axil_bresp != 2'b00)
             fail($sformatf("write to %02h answered with BRESP %0d", op.addr, s_axil_bresp));
-          axil_write_done(op);
           axil_current = null;
         end
       end
@@ -549,12 +663,18 @@ module sas_rx_tb;
           axil_ar_done = 1;
           op.sampled = cycle;
         end
+        // read data is loaded at the axil_clk edge before the one that first shows rvalid
+        if (s_axil_rvalid && !op.answer_seen) begin
+          op.answer_seen = 1;
+          op.answered = cycle - 2;
+        end
         if (s_axil_rvalid && s_axil_rready) begin
           op.rdata = s_axil_rdata;
           op.resp = s_axil_rresp;
           op.done = 1;
           if (s_axil_rresp != 2'b00)
             fail($sformatf("read of %02h answered with RRESP %0d", op.addr, s_axil_rresp));
+          check_register_read(op);
           axil_current = null;
         end
       end
@@ -658,7 +778,44 @@ module sas_rx_tb;
     model.control = {28'h0, op.data[3:0]};
     for (int i = 0; i < 4; i++)
       if (previous[i] && !model.control[i])
-        lane_disabled_at[i] = cycle;
+        lane_disabled_at[i] = op.answered;
+  endfunction
+
+  // Every read is held to the cycle whose value it returns: COMPLETIONS and WRITE_ERRORS exactly, the other
+  // counters between the events that must and may have counted, and everything 0 through a core reset.
+  function automatic void check_register_read(axil_op op);
+    bit [7:0] addr;
+    longint x;
+    longint low;
+    longint high;
+    int index;
+    addr = {op.addr[7:2], 2'b00};
+    x = op.answered;
+    if (addr >= REG_FRAMES_GOOD && addr <= counter_address(NUM_COUNTERS - 1)) begin
+      index = int'(addr - REG_FRAMES_GOOD) / 4;
+      if (core_reset_at(x, 1) && op.rdata != 0)
+        fail($sformatf("%s reads %0d for cycle %0d, inside rst_n and the stretched reset", counter_name(index), op.rdata, x));
+      model.read_bounds(index, x, low, high);
+      if (longint'(op.rdata) < low || longint'(op.rdata) > high)
+        fail($sformatf("%s reads %0d for cycle %0d, expected %s", counter_name(index), op.rdata, x,
+                       (low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high)));
+      if (trace_axil)
+        $display("axil %0d: %s loaded at %0d reads %0d, expected %0d to %0d", cycle, counter_name(index), x, op.rdata, low, high);
+    end else if (addr == REG_STATUS) begin
+      if (op.rdata[31:5] != 0)
+        fail($sformatf("STATUS %08h has bits outside its fields", op.rdata));
+      if (!op.rdata[4] && op.rdata[3:0] != 0)
+        fail($sformatf("STATUS %08h shows a bank initialized while the core is in reset", op.rdata));
+      if (core_reset_at(x, 1)) begin
+        if (op.rdata != 0)
+          fail($sformatf("STATUS %08h for cycle %0d, inside rst_n and the stretched reset", op.rdata, x));
+      end else if (ctx_ready_at[(x - 1) % 1024] && op.rdata != 32'h1F) begin
+        fail($sformatf("STATUS %08h for cycle %0d, with ctx_ready high the cycle before", op.rdata, x));
+      end
+    end else if (addr == REG_LATENCY) begin
+      if (core_reset_at(x, 1) && op.rdata != 0)
+        fail($sformatf("LATENCY %08h for cycle %0d, inside rst_n and the stretched reset", op.rdata, x));
+    end
   endfunction
 
   // LANE DRIVER
@@ -753,6 +910,8 @@ module sas_rx_tb;
     if (maxi_reset_left > 0) begin
       if (m_axi_aresetn) begin
         model.maxi_reset_begin();
+        aw_handshakes = 0;
+        w_bursts_done = 0;
         for (int i = 0; i < 4; i++) begin
           b_queue[i].delete();
           b_due[i].delete();
@@ -1290,16 +1449,23 @@ module sas_rx_tb;
     part_names[21] = "reset_core";
     part_names[22] = "reset_axil";
     part_names[23] = "reset_axi";
+    part_names[24] = "error_marks";
+    part_names[25] = "context_credits";
+    part_names[26] = "spaced_context";
+    part_names[27] = "spaced_frames";
+    part_names[28] = "reset_axi_grant";
+    part_names[29] = "reset_pulses";
+    part_names[30] = "counter_reads";
     case (test)
       "workload": run_parts = '{1, 2};
       "one_bank": run_parts = '{3, 4};
       "drain": run_parts = '{5, 6, 7};
-      "same_tag": run_parts = '{8, 9};
-      "errors": run_parts = '{10, 11, 12, 13};
-      "context": run_parts = '{14, 12, 9, 4, 15, 16};
+      "same_tag": run_parts = '{8, 27, 9};
+      "errors": run_parts = '{10, 11, 24, 12, 13};
+      "context": run_parts = '{14, 12, 9, 4, 25, 26, 15, 16};
       "throttle": run_parts = '{17, 18, 13};
-      "events": run_parts = '{19, 20};
-      "resets": run_parts = '{21, 22, 23, 16};
+      "events": run_parts = '{19, 30, 20};
+      "resets": run_parts = '{21, 22, 23, 28, 29, 16};
       default: begin
         foreach (part_names[i])
           if (part_names[i] == test)
@@ -1356,6 +1522,11 @@ module sas_rx_tb;
     awvalid_since = 0;
     w_beats = 0;
     aw_count = 0;
+    aw_handshakes = 0;
+    w_bursts_done = 0;
+    ctx_accepts = 0;
+    p_ctx_ready = 0;
+    p_ctx_taken = 0;
     cpl_percent = 100;
     nd_percent = 100;
     cpl_block = 0;
@@ -1591,6 +1762,55 @@ module sas_rx_tb;
     forever begin
       wait (part_now == 23);
       part_reset_axi();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 24);
+      part_error_marks();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 25);
+      part_context_credits();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 26);
+      part_spaced_context();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 27);
+      part_spaced_frames();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 28);
+      part_reset_axi_grant();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 29);
+      part_reset_pulses();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 30);
+      part_counter_reads();
       part_now = 0;
     end
 

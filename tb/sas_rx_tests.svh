@@ -1176,6 +1176,7 @@
     for (int q = 0; q < 4; q++)
       wait_loaded(bank_cmd[q]);
     wait_loaded(over);
+    model.event_window = 150;
 
     // frames of one length so that their end markers land in chosen cycles
     for (int round = 0; round < 16; round++) begin
@@ -1212,6 +1213,13 @@
         f.wait_load = 0;
         send(lane, f, start + offset);
       end
+
+      // a read of every counter as the round's events come
+      for (int q = 0; q < 3; q++) begin
+        axil_op op;
+        op = axil_push(0, counter_address((3 * round + q) % NUM_COUNTERS), 0, 0, start + 12 + 8 * q);
+        op.hold = 0;
+      end
       wait_cycles(40);
       if (round == 7)
         check_counters_running("between event rounds");
@@ -1234,6 +1242,7 @@
     for (int q = 0; q < 4; q++)
       send(q, raw_data_frame(16'(fresh(q) * 4 + q), 0, 32), cycle + 10);
     settle(100);
+    model.event_window = 0;
   endtask
 
   task automatic part_descriptors();
@@ -1584,4 +1593,642 @@
     for (int q = 0; q < 4; q++)
       lane_disabled_at[q] = -1;
     wait_quiet("the traffic around s_axil_aresetn", 100000);
+  endtask
+
+  // COMPLETION LOG
+  function automatic string show_log(int from, bit [11:0] tag);
+    string text;
+    text = "";
+    for (int i = from; i < cpl_log_value.size(); i++)
+      if (cpl_log_value[i][11:0] == tag)
+        text = {text, $sformatf(" %s at %0d", show_completion(cpl_log_value[i]), cpl_log_cycle[i])};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function automatic int log_count(int from, bit [11:0] tag);
+    int count;
+    count = 0;
+    for (int i = from; i < cpl_log_value.size(); i++)
+      if (cpl_log_value[i][11:0] == tag)
+        count++;
+    return count;
+  endfunction
+
+  // the completions of one tag taken since a log position, in order
+  function automatic void expect_log(int from, bit [11:0] tag, int statuses [$], int counts [$], string what);
+    int k;
+    bit mismatch;
+    k = 0;
+    mismatch = 0;
+    for (int i = from; i < cpl_log_value.size(); i++)
+      if (cpl_log_value[i][11:0] == tag) begin
+        if (k >= statuses.size())
+          mismatch = 1;
+        else if (int'(cpl_log_value[i][14:12]) != statuses[k] || int'(cpl_log_value[i][31:15]) != counts[k])
+          mismatch = 1;
+        k++;
+      end
+    if (k != statuses.size())
+      mismatch = 1;
+    if (mismatch) begin
+      string text;
+      text = "";
+      foreach (statuses[i])
+        text = {text, $sformatf(" status %0d count %0d", statuses[i], counts[i])};
+      fail($sformatf("%s: tag %03h completed with%s, expected%s", what, tag, show_log(from, tag), text));
+    end
+  endfunction
+
+  task automatic wait_all_written(frame f);
+    int limit;
+    limit = 30000;
+    while (!writes_done(f) && limit > 0)
+      wait_for($sformatf("the last write of frame %0d (tag %h)", f.id, f.tag()), limit);
+  endtask
+
+  task automatic wait_answered(frame f);
+    int limit;
+    limit = 30000;
+    while (!(writes_done(f) && f.writes.bursts[$].b_done) && limit > 0)
+      wait_for($sformatf("the write response of frame %0d (tag %h)", f.id, f.tag()), limit);
+  endtask
+
+  // ERROR MARKS AGAINST HELD COMPLETIONS, RELOADS AND REFUSALS
+  task automatic part_error_marks();
+    command a;
+    command b;
+    command other;
+    command c;
+    command d;
+    command e;
+    frame f;
+    frame g;
+    ctx_item item;
+    bit [127:0] data;
+    int mark;
+    set_lane_rate(5);
+    b_min = 1;
+    b_max = 12;
+    settle(50);
+
+    // tag 4's SLOT_ERROR held by cpl_ready while the reloaded tag's burst fails (M1), alone on the port and
+    // behind a completion of another tag
+    for (int variant = 0; variant < 2; variant++) begin
+      a = new_command(0, 1, 0, 4096, random_base(0));
+      void'(load(a));
+      wait_loaded(a);
+      mark = cpl_log_value.size();
+      cpl_block = 1;
+      if (variant == 1) begin
+        other = new_command(0, fresh(0), 0, 64, random_base(0));
+        void'(load(other));
+        send(2, data_frame(other, 0, 64));
+        wait_finished(other);
+      end
+      send(0, data_frame(a, 0, 64));
+      f = data_frame(a, 100, 64);
+      send(0, f);
+      wait_sent(f);
+      poll_counter(CNT_SLOT_ERRORS, model.counters[CNT_SLOT_ERRORS], 3000);
+      b = new_command(0, 1, 0, 4096, random_base(0));
+      b.fail_burst.push_back(0);
+      b.fail_resp.push_back(2'b10);
+      void'(load(b));
+      g = data_frame(b, 0, 64);
+      send(0, g);
+      wait_answered(g);
+      wait_cycles(50);
+      if (log_count(mark, 12'h004) != 0)
+        fail($sformatf("M1: tag 004 completed with cpl_ready held low:%s", show_log(mark, 12'h004)));
+      cpl_block = 0;
+      void'(retire(b.tag));
+      wait_finished(b);
+      settle(50);
+      expect_log(mark, 12'h004, '{STATUS_SLOT_ERROR, STATUS_WRITE_ERROR}, '{64, 64},
+                 $sformatf("M1 variant %0d (SLOT_ERROR held, reload, SLVERR, RETIRE)", variant));
+    end
+
+    // tag 8 reloaded while its old burst waits for AW, and that burst answered SLVERR after the new write (M2)
+    c = new_command(0, 2, 0, 4096, random_base(0));
+    c.fail_burst.push_back(0);
+    c.fail_resp.push_back(2'b10);
+    void'(load(c));
+    wait_loaded(c);
+    mark = cpl_log_value.size();
+    aw_block = 1;
+    b_hold_id[0] = 1;
+    f = data_frame(c, 0, 64);
+    send(1, f);
+    wait_sent(f);
+    wait_cycles(100);
+    d = new_command(0, 2, 0, 64, random_base(0));
+    item = load(d);
+    wait_ctx_done(item);
+    wait_cycles(20);
+    aw_block = 0;
+    g = data_frame(d, 0, 64);
+    send(1, g);
+    wait_all_written(g);
+    wait_cycles(20);
+    b_hold_id[0] = 0;
+    wait_finished(d);
+    settle(50);
+    if (!f.writes.bursts[0].b_done || f.writes.bursts[0].resp != 2'b10)
+      fail("M2: the replaced command's burst was not answered SLVERR");
+    expect_log(mark, 12'h008, '{STATUS_OK}, '{64}, "M2 (reload over a burst that then fails)");
+
+    // a refused LOAD behind tag 0's failed burst leaves the mark to the command's SLOT_ERROR (M3)
+    e = new_command(0, 0, 0, 4096, random_base(0));
+    e.fail_burst.push_back(0);
+    e.fail_resp.push_back(2'b10);
+    void'(load(e));
+    wait_loaded(e);
+    mark = cpl_log_value.size();
+    b_hold_id[0] = 1;
+    f = data_frame(e, 0, 64);
+    send(2, f);
+    wait_all_written(f);
+    data = e.load_data();
+    data[95:64] = 0;
+    item = ctx_push(e.tag, data, null);
+    wait_ctx_done(item);
+    wait_cycles(50);
+    b_hold_id[0] = 0;
+    wait_answered(f);
+    send(2, data_frame(e, 100, 64));
+    wait_finished(e);
+    settle(50);
+    expect_log(mark, 12'h000, '{STATUS_LOAD_REFUSED, STATUS_WRITE_ERROR}, '{0, 64},
+               "M3 (refused LOAD behind a failed burst, then a slot-rule break)");
+  endtask
+
+  // CONTEXT CREDITS WHILE A BANK'S COMPLETIONS WAIT BEHIND AN UNGRANTED BURST
+  task automatic part_context_credits();
+    command p;
+    frame f;
+    ctx_item items [$];
+    bit [15:0] tags [$];
+    bit [127:0] data;
+    longint start;
+    int mark;
+    int index;
+    set_lane_rate(5);
+    settle(50);
+
+    // two frames on bank 0 with AW held, so the second burst cannot be granted
+    p = new_command(0, fresh(0), 0, 128, random_base(1));
+    void'(load(p));
+    wait_loaded(p);
+    mark = cpl_log_value.size();
+    aw_block = 1;
+    send(1, data_frame(p, 0, 64));
+    f = data_frame(p, 64, 64);
+    send(1, f);
+    wait_sent(f);
+    wait_cycles(150);
+    if (!m_axi_awvalid)
+      fail("M4: no AW waiting on the port with two frames of bank 0 staged");
+
+    // refused LOADs to bank 0 back to back, a bank 1 request behind the third
+    start = ctx_accepts;
+    for (int q = 0; q < 6; q++) begin
+      int bank;
+      bank = (q == 3) ? 1 : 0;
+      tags.push_back(16'(fresh(bank) * 4 + bank));
+      data = p.load_data();
+      data[95:64] = 0;
+      items.push_back(ctx_push(tags[q], data, null));
+    end
+    for (int t = 0; t < 400; t++) begin
+      @(negedge clk);
+      if (ctx_accepts - start >= 3 && ctx_ready)
+        fail($sformatf("M4: ctx_ready high %0d cycles in, with bank 0 holding two requests and a third waiting", t));
+    end
+    if (ctx_accepts - start != 3)
+      fail($sformatf("M4: the port took %0d requests while bank 0 could not return a credit, expected 3", ctx_accepts - start));
+    aw_block = 0;
+    foreach (items[q])
+      wait_ctx_done(items[q]);
+    settle(50);
+
+    // each once, bank 0 in the order taken
+    index = 0;
+    for (int i = mark; i < cpl_log_value.size(); i++)
+      for (int q = 0; q < 6; q++)
+        if (q != 3 && cpl_log_value[i][11:0] == tags[q][11:0]) begin
+          if (q != ((index < 3) ? index : index + 1))
+            fail($sformatf("M4: refused LOAD %0d of bank 0 (tag %03h) completed in place %0d", q, tags[q][11:0], index));
+          index++;
+        end
+    foreach (tags[q])
+      expect_log(mark, tags[q][11:0], '{STATUS_LOAD_REFUSED}, '{0}, $sformatf("M4 request %0d", q));
+    expect_log(mark, p.tag[11:0], '{STATUS_OK}, '{128}, "M4 command with the held bursts");
+  endtask
+
+  // A 1,024-BYTE FRAME OF ANOTHER TAG HOLDS THE BANK WHILE SHORT ITEMS QUEUE BEHIND IT
+  task automatic hold_bank(int bank, output longint frame_end);
+    command blocker;
+    blocker = new_command(bank, fresh(bank), 4, 1024, random_base(0));
+    void'(load(blocker));
+    wait_loaded(blocker);
+    send(0, data_frame(blocker, 0, 1024), cycle + 2);
+    frame_end = cycle + 2 + 263;
+  endtask
+
+  // The short frame's end marker comes after the blocker's grant, and the context requests are taken after it,
+  // so the bank sees the blocker, a NO_CONTEXT request, the frame, then the requests right after the frame.
+  task automatic short_then_requests(int bank, frame f, longint frame_end);
+    send(1, f, frame_end + 15 - longint'(f.words.size()));
+    wait_sent(f);
+    wait_cycles(2);
+    void'(retire(16'(fresh(bank) * 4 + bank)));
+  endtask
+
+  // CONTEXT REQUESTS RIGHT BEHIND SHORT FRAMES OF THEIR TAG
+  task automatic part_spaced_context();
+    command x;
+    command y;
+    command z;
+    command w;
+    frame f;
+    ctx_item items [$];
+    longint frame_end;
+    int mark;
+    int limit;
+    set_lane_rate(5);
+    settle(50);
+
+    // a 16-byte and a 32-byte frame, each followed at once by two LOADs of its tag (P3)
+    for (int size = 16; size <= 32; size += 16) begin
+      x = new_command(0, fresh(0), 0, 4096, random_base(0));
+      y = new_command(0, x.tag >> 2, 0, 64, random_base(0));
+      z = new_command(0, x.tag >> 2, 1, 64, random_base(0));
+      void'(load(x));
+      wait_loaded(x);
+      mark = cpl_log_value.size();
+      hold_bank(0, frame_end);
+      f = data_frame(x, 0, size);
+      short_then_requests(0, f, frame_end);
+      items.delete();
+      items.push_back(load(y));
+      items.push_back(load(z));
+      foreach (items[q])
+        wait_ctx_done(items[q]);
+      limit = 400;
+      while (!ctx_ready && limit > 0)
+        wait_for("ctx_ready to come back after two LOADs behind a short frame", limit);
+      send(2, data_frame(z, 0, 64));
+      wait_finished(z);
+      settle(50);
+      expect_log(mark, x.tag[11:0], '{STATUS_OK}, '{64}, $sformatf("P3 with a %0d-byte frame", size));
+    end
+
+    // the bank still takes context requests back to back, so no credit was lost
+    items.delete();
+    for (int q = 0; q < 6; q++)
+      items.push_back(retire(16'(fresh(0) * 4)));
+    foreach (items[q])
+      wait_ctx_done(items[q]);
+    settle(50);
+
+    // a 16-byte frame, RETIRE right behind it, then a LOAD of the same tag (P4)
+    x = new_command(0, fresh(0), 0, 4096, random_base(0));
+    w = new_command(0, x.tag >> 2, 0, 64, random_base(0));
+    void'(load(x));
+    wait_loaded(x);
+    mark = cpl_log_value.size();
+    hold_bank(0, frame_end);
+    f = data_frame(x, 0, 16);
+    short_then_requests(0, f, frame_end);
+    void'(retire(x.tag));
+    void'(load(w));
+    wait_loaded(w);
+    send(2, data_frame(w, 0, 64));
+    wait_finished(w);
+    settle(50);
+    expect_log(mark, x.tag[11:0], '{STATUS_RETIRED, STATUS_OK}, '{16, 64}, "P4 (frame, RETIRE, LOAD)");
+  endtask
+
+  // SAME-TAG HEADERS THREE CYCLES APART ON THE BANK BUS
+  task automatic part_spaced_frames();
+    command x;
+    frame f;
+    frame g;
+    longint start;
+    longint frame_end;
+    int mark;
+    set_lane_rate(5);
+    b_min = 1;
+    b_max = 10;
+    settle(50);
+
+    // two 16-byte frames of one tag, slots 0 and 1, ending on two lanes in one cycle (P2)
+    x = new_command(1, fresh(1), 0, 80, random_base(0));
+    void'(load(x));
+    wait_loaded(x);
+    mark = cpl_log_value.size();
+    start = cycle + 4;
+    send(1, data_frame(x, 0, 16), start);
+    send(2, data_frame(x, 64, 16), start);
+    settle(100);
+    void'(retire(x.tag));
+    wait_finished(x);
+    settle(50);
+    expect_log(mark, x.tag[11:0], '{STATUS_RETIRED}, '{32}, "P2 (two 16-byte frames back to back)");
+
+    // the same slot twice, identical frames, so the second is a duplicate whichever lane goes first
+    x = new_command(1, fresh(1), 0, 80, random_base(0));
+    void'(load(x));
+    wait_loaded(x);
+    mark = cpl_log_value.size();
+    f = data_frame(x, 0, 16);
+    g = data_frame(x, 0, 16);
+    g.header = f.header;
+    g.bytes = f.bytes;
+    g.fill = f.fill;
+    g.words = f.words;
+    g.sof = f.sof;
+    g.eof = f.eof;
+    start = cycle + 4;
+    send(1, f, start);
+    send(2, g, start);
+    settle(100);
+    void'(retire(x.tag));
+    wait_finished(x);
+    settle(50);
+    expect_log(mark, x.tag[11:0], '{STATUS_RETIRED}, '{16}, "P2 (one slot twice back to back)");
+
+    // a 16-byte frame with RETIRE right behind it
+    x = new_command(1, fresh(1), 0, 80, random_base(0));
+    void'(load(x));
+    wait_loaded(x);
+    mark = cpl_log_value.size();
+    hold_bank(1, frame_end);
+    f = data_frame(x, 0, 16);
+    short_then_requests(1, f, frame_end);
+    void'(retire(x.tag));
+    wait_finished(x);
+    settle(50);
+    expect_log(mark, x.tag[11:0], '{STATUS_RETIRED}, '{16}, "P2 (16-byte frame, RETIRE)");
+  endtask
+
+  // M_AXI_ARESETN RIGHT AFTER A 64-BEAT BURST'S GRANT (M8)
+  task automatic part_reset_axi_grant();
+    command c;
+    command next;
+    frame f;
+    longint first;
+    int limit;
+    int mark;
+    set_lane_rate(5);
+    b_min = 2;
+    b_max = 20;
+    aw_percent = 100;
+    w_percent = 100;
+    settle(50);
+    for (int variant = 0; variant < 3; variant++) begin
+      c = new_command(1, fresh(1), 4, 1024, random_base(1));
+      next = new_command(1, fresh(1), 4, 1024, random_base(0));
+      void'(load(c));
+      void'(load(next));
+      wait_loaded(c);
+      wait_loaded(next);
+      mark = cpl_log_value.size();
+
+      // 0: AW held on the port, 1: AW taken in this cycle, 2: beats of the burst still to come
+      aw_block = (variant == 0);
+      w_percent = (variant == 2) ? 40 : 100;
+      f = data_frame(c, 0, 1024);
+      send(0, f);
+      limit = 20000;
+      while (!(m_axi_awvalid && m_axi_awid == 2'd1 && m_axi_awlen == 8'd63 && m_axi_awaddr == c.base) && limit > 0)
+        wait_for("the AW of the 64-beat burst", limit);
+      if (variant == 1 && !m_axi_awready)
+        fail("M8: m_axi_awready low in the cycle the reset was to follow the AW");
+      if (variant == 2) begin
+        limit = 2000;
+        while (!(model.open_bursts.size() > 0 && model.open_bursts[0] == f.writes.bursts[0]
+                 && model.open_bursts[0].beats >= 16) && limit > 0)
+          wait_for("16 beats of the 64-beat burst", limit);
+      end
+      pulse_maxi_reset(1, first);
+      aw_block = 0;
+      w_percent = 100;
+      wait_finished(c);
+      send(1, data_frame(next, 0, 1024));
+      wait_finished(next);
+      settle(50);
+      expect_log(mark, c.tag[11:0], '{STATUS_WRITE_ERROR}, '{1024}, $sformatf("M8 variant %0d, lost burst", variant));
+      expect_log(mark, next.tag[11:0], '{STATUS_OK}, '{1024}, $sformatf("M8 variant %0d, next command", variant));
+    end
+  endtask
+
+  // ONE-CYCLE PULSES OF RST_N AND S_AXIL_ARESETN WITH THEIR PORTS BUSY
+  task automatic part_reset_pulses();
+    command c;
+    command held [2];
+    ctx_item item;
+    axil_op reads [$];
+    axil_op op;
+    axil_op after;
+    longint first;
+    int limit;
+    int hits;
+    int lengths [4] = '{1, 2, 5, 12};
+    set_lane_rate(5);
+    b_min = 2;
+    b_max = 20;
+    hits = 0;
+
+    // rst_n at six offsets from a stream of register reads, with a packet and completions waiting on their
+    // ports, and a load and a lane frame offered in the first cycle after
+    for (int k = 0; k < 6; k++) begin
+      settle(50);
+      nd_block = 1;
+      cpl_block = 1;
+      for (int q = 0; q < 2; q++) begin
+        held[q] = new_command(q, fresh(q), 0, 64, random_base(0));
+        void'(load(held[q]));
+        send(q, data_frame(held[q], 0, 64));
+      end
+      send(2, nd_frame(TYPE_RESPONSE, 100));
+      limit = 3000;
+      while (!(nd_valid && cpl_valid && ctx_ready) && limit > 0)
+        wait_for("a packet and a completion waiting on their ports", limit);
+      reads.delete();
+      for (int q = 0; q < 8; q++) begin
+        bit [7:0] addr;
+        case (q % 4)
+          0: addr = counter_address(CNT_COMPLETIONS);
+          1: addr = counter_address(CNT_FRAMES_GOOD);
+          2: addr = REG_STATUS;
+          default: addr = REG_LATENCY;
+        endcase
+        op = axil_push(0, addr, 0, 0);
+        op.hold = 0;
+        reads.push_back(op);
+      end
+      limit = 400;
+      while (!reads[2].started && limit > 0)
+        wait_for("the third read of the stream", limit);
+      wait_cycles(k);
+      c = new_command(3, fresh(3), 0, 64, random_base(0));
+      pulse_core_reset(1, first);
+      item = load(c, first);
+      send(3, nd_frame(TYPE_XFER_RDY, 12), first);
+      foreach (reads[q]) begin
+        axil_finish(reads[q]);
+        if (reads[q].answered >= first + 1 && reads[q].answered <= first + 2)
+          hits++;
+      end
+      nd_block = 0;
+      cpl_block = 0;
+      wait_ctx_done(item);
+      send(0, data_frame(c, 0, 64));
+      wait_finished(c);
+      wait_initialized();
+    end
+    if (hits == 0)
+      fail("no register read was loaded in the first cycle after a one-cycle rst_n");
+
+    // rst_n of 1, 2, 5 and 12 cycles right after an AW is taken, with more bursts queued behind it
+    for (int k = 0; k < 4; k++) begin
+      settle(50);
+      aw_percent = 40;
+      start_traffic(3, 0, 0);
+      limit = 20000;
+      while (!(m_axi_awvalid && m_axi_awready && model.writes_outstanding() > 4) && limit > 0)
+        wait_for("an AW taken with more bursts queued", limit);
+      pulse_core_reset(lengths[k], first);
+      aw_percent = 100;
+      wait_quiet("the traffic cut by rst_n", 60000);
+      wait_initialized();
+    end
+
+    // s_axil_aresetn for one edge with a read, then a write, waiting on its response
+    axil_write(REG_CONTROL, 32'h5);
+    op = axil_push(0, counter_address(CNT_COMPLETIONS), 0, 0);
+    op.hold = 30;
+    limit = 400;
+    while (!op.answer_seen && limit > 0)
+      wait_for("the held read's rvalid", limit);
+    axil_reset_left = 1;
+    after = axil_push(0, REG_CONTROL, 0, 0);
+    after.hold = 0;
+    axil_finish(after);
+    if (!op.aborted)
+      fail("the read waiting on rvalid was not cut by a one-edge s_axil_aresetn");
+    if (after.rdata != CONTROL_RESET)
+      fail($sformatf("CONTROL reads %08h in the first access after a one-edge s_axil_aresetn", after.rdata));
+    op = axil_push(1, REG_CONTROL, 32'h3, 4'hF);
+    op.order = 0;
+    op.hold = 30;
+    limit = 400;
+    while (!op.answer_seen && limit > 0)
+      wait_for("the held write's bvalid", limit);
+    axil_reset_left = 1;
+    after = axil_push(0, REG_CONTROL, 0, 0);
+    after.hold = 0;
+    axil_finish(after);
+    if (!op.aborted)
+      fail("the write waiting on bvalid was not cut by a one-edge s_axil_aresetn");
+    if (after.rdata != CONTROL_RESET)
+      fail($sformatf("CONTROL reads %08h after the second one-edge s_axil_aresetn", after.rdata));
+    wait_quiet("the traffic around the reset pulses", 100000);
+  endtask
+
+  // COUNTERS READ BACK TO BACK WHILE COMPLETIONS AND ERROR RESPONSES ARE TAKEN IN ADJACENT CYCLES
+  task automatic part_counter_reads();
+    command c;
+    frame frames [$];
+    axil_op reads [$];
+    int partial;
+    int edges [2][2];    // reads loaded one and two cycles after a COMPLETIONS or WRITE_ERRORS event
+    set_lane_rate(5);
+    b_min = 1;
+    b_max = 4;
+    settle(50);
+    model.event_window = 150;
+    partial = 0;
+    edges = '{'{0, 0}, '{0, 0}};
+    for (int round = 0; round < 12; round++) begin
+      bit [31:0] taken_before;
+      bit [31:0] taken_after;
+      frames.delete();
+      cpl_block = 1;
+      b_hold = 1;
+      for (int q = 0; q < 8; q++) begin
+        c = new_command(q % 4, fresh(q % 4), 0, 64, random_base(0));
+        if (q % 3 == round % 3 || q == 7) begin
+          c.fail_burst.push_back(0);
+          c.fail_resp.push_back(2'b10);
+        end
+        void'(load(c));
+        frames.push_back(data_frame(c, 0, 64));
+        send(q % 4, frames[q]);
+      end
+      foreach (frames[q])
+        wait_all_written(frames[q]);
+
+      // in odd rounds lane and bank events land among the reads as well
+      if (round % 2 == 0)
+        wait_cycles(200);
+      taken_before = model.counters[CNT_COMPLETIONS];
+      reads.delete();
+      for (int q = 0; q < 24; q++) begin
+        axil_op op;
+        int index;
+        case (q % 3)
+          0: index = CNT_COMPLETIONS;
+          1: index = CNT_WRITE_ERRORS;
+          default: index = random.below(NUM_COUNTERS);
+        endcase
+        op = axil_push(0, counter_address(index), 0, 0);
+        op.hold = 0;
+        reads.push_back(op);
+      end
+      if (round % 2 == 1)
+        for (int lane = 0; lane < 4; lane++) begin
+          frame f;
+          case ((lane + round) % 4)
+            0: f = nd_frame(TYPE_XFER_RDY, 12);
+            1: begin
+              f = nd_frame(TYPE_COMMAND, 40);
+              corrupt(f);
+            end
+            2: f = raw_data_frame(16'(fresh(lane) * 4 + lane), 0, 64);
+            default: f = runt(5);
+          endcase
+          send(lane, f, cycle + 10 + 3 * lane);
+        end
+      cpl_percent = (round < 4) ? 100 : 50;
+      wait_cycles(random.range(10, 40));
+      b_hold = 0;
+      wait_cycles(random.range(0, 20));
+      cpl_block = 0;
+      foreach (reads[q])
+        axil_finish(reads[q]);
+      cpl_percent = 100;
+      taken_after = model.counters[CNT_COMPLETIONS];
+      foreach (reads[q]) begin
+        int index;
+        index = int'(reads[q].addr - REG_FRAMES_GOOD) / 4;
+        if (index == CNT_COMPLETIONS && reads[q].rdata > taken_before && reads[q].rdata < taken_after)
+          partial++;
+        if (index == CNT_COMPLETIONS || index == CNT_WRITE_ERRORS)
+          foreach (model.events[e])
+            if (model.events[e].index == index)
+              for (int lag = 1; lag <= 2; lag++)
+                if (model.events[e].cause + lag == reads[q].answered)
+                  edges[index == CNT_WRITE_ERRORS][lag - 1]++;
+      end
+      settle(50);
+    end
+    model.event_window = 0;
+    if (partial == 0)
+      fail("no read of COMPLETIONS landed while the completions were being taken");
+    for (int k = 0; k < 2; k++)
+      for (int lag = 1; lag <= 2; lag++)
+        if (edges[k][lag - 1] == 0)
+          fail($sformatf("no read of %s was loaded %0d cycles after one of its events", k ? "WRITE_ERRORS" : "COMPLETIONS", lag));
   endtask
