@@ -126,9 +126,18 @@ module top_write_channel (
     end
   end
 
+  // Each entry is written through a constant slice. A variable part-select
+  // here comes out of Yosys as a select with a negative base, which Verilator
+  // reads wrongly in a simulation of that netlist.
   always @(posedge clk) begin
-    if (address_push)
-      queue_length[8*queue_write +: 8] <= length;
+    if (address_push) begin
+      case (queue_write)
+        2'd0: queue_length[7:0] <= length;
+        2'd1: queue_length[15:8] <= length;
+        2'd2: queue_length[23:16] <= length;
+        2'd3: queue_length[31:24] <= length;
+      endcase
+    end
   end
 
   // W OUTPUT STAGE
