@@ -1456,16 +1456,22 @@ module sas_rx_tb;
     part_names[28] = "reset_axi_grant";
     part_names[29] = "reset_pulses";
     part_names[30] = "counter_reads";
+    part_names[31] = "load_limits";
+    part_names[32] = "slot_duplicates";
+    part_names[33] = "tag_sweep";
+    part_names[34] = "reset_requests";
+    part_names[35] = "short_pairs";
+    part_names[36] = "stalled_drops";
     case (test)
       "workload": run_parts = '{1, 2};
       "one_bank": run_parts = '{3, 4};
       "drain": run_parts = '{5, 6, 7};
-      "same_tag": run_parts = '{8, 27, 9};
-      "errors": run_parts = '{10, 11, 24, 12, 13};
-      "context": run_parts = '{14, 12, 9, 4, 25, 26, 15, 16};
-      "throttle": run_parts = '{17, 18, 13};
+      "same_tag": run_parts = '{8, 27, 9, 35};
+      "errors": run_parts = '{10, 11, 24, 12, 13, 31, 32};
+      "context": run_parts = '{14, 12, 9, 4, 25, 26, 15, 16, 33};
+      "throttle": run_parts = '{17, 18, 13, 36};
       "events": run_parts = '{19, 30, 20};
-      "resets": run_parts = '{21, 22, 23, 28, 29, 16};
+      "resets": run_parts = '{21, 22, 23, 28, 29, 16, 34};
       default: begin
         foreach (part_names[i])
           if (part_names[i] == test)
@@ -1811,6 +1817,48 @@ module sas_rx_tb;
     forever begin
       wait (part_now == 30);
       part_counter_reads();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 31);
+      part_load_limits();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 32);
+      part_slot_duplicates();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 33);
+      part_tag_sweep();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 34);
+      part_reset_requests();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 35);
+      part_short_pairs();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 36);
+      part_stalled_drops();
       part_now = 0;
     end
 

@@ -2232,3 +2232,264 @@
         if (edges[k][lag - 1] == 0)
           fail($sformatf("no read of %s was loaded %0d cycles after one of its events", k ? "WRITE_ERRORS" : "COMPLETIONS", lag));
   endtask
+
+  // A FRESH TAG INDEX IN ONE HALF OF A BANK'S TAGS
+  function automatic int fresh_half(int bank, int half);
+    int index;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      index = (half == 0) ? random.range(8, TAGS_PER_BANK / 2 - 1) : random.range(TAGS_PER_BANK / 2, TAGS_PER_BANK - 1);
+      if (!tag_used[bank].exists(index)) begin
+        tag_used[bank][index] = 1;
+        return index;
+      end
+    end
+    fail($sformatf("no free tag left in half %0d of bank %0d", half, bank));
+    return 8;
+  endfunction
+
+  // EXPECTED LENGTH AGAINST 64 x F FOR EVERY FRAME SIZE
+  task automatic part_load_limits();
+    command c;
+    command refused;
+    command taken [$];
+    bit [127:0] data;
+    int size;
+    int limit;
+    int lengths [$];
+    int bank;
+    int mark;
+    set_lane_rate(5);
+    settle(50);
+    mark = cpl_log_value.size();
+    for (int code = 0; code < 5; code++) begin
+      size = 64 << code;
+      limit = 64 * size;
+
+      // the limit and two lengths under it are taken
+      lengths = '{limit, random.range(limit / 2 + 1, limit - 1), random.range(1, limit / 2)};
+      foreach (lengths[q]) begin
+        bank = random.below(4);
+        c = new_command(bank, fresh(bank), code, lengths[q], random_base(random.chance(50)));
+        void'(load(c));
+        taken.push_back(c);
+      end
+
+      // The limit is a power of two, so for each bit of the length one refused length needs that bit to
+      // pass: the limit plus that bit below it, and the bit with a remainder under the limit above it.
+      bank = random.below(4);
+      refused = new_command(bank, fresh(bank), code, 0, random_base(0));
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        data = refused.load_data();
+        if (bit_index < 12 + code)
+          data[95:64] = 32'(limit) + (32'd1 << bit_index);
+        else
+          data[95:64] = (32'd1 << bit_index) + 32'(random.range(1, limit - 1));
+        void'(ctx_push(refused.tag, data, null));
+      end
+    end
+    settle(50);
+
+    // a full frame in the last slot of each command loaded at the limit
+    foreach (taken[q]) begin
+      size = taken[q].frame_size();
+      if (taken[q].expected == 64 * size)
+        send(q % 4, data_frame(taken[q], 63 * size, size));
+    end
+    settle(50);
+    foreach (taken[q])
+      void'(retire(taken[q].tag));
+    settle(50);
+    foreach (taken[q]) begin
+      size = taken[q].frame_size();
+      expect_log(mark, taken[q].tag[11:0], '{STATUS_RETIRED}, '{(taken[q].expected == 64 * size) ? size : 0},
+                 $sformatf("LOAD of %0d bytes with size code %0d", taken[q].expected, taken[q].code));
+    end
+  endtask
+
+  // EVERY SLOT OF A COMMAND TWICE, FOR THE TWO SMALLEST FRAME SIZES
+  task automatic part_slot_duplicates();
+    command c;
+    int slots [$];
+    int size;
+    int bank;
+    int lane;
+    set_lane_rate(5);
+    b_min = 1;
+    b_max = 10;
+    settle(50);
+    for (int code = 0; code < 2; code++) begin
+      size = 64 << code;
+      bank = random.below(4);
+      c = new_command(bank, fresh(bank), code, 64 * size, random_base(random.chance(50)));
+      void'(load(c));
+      wait_loaded(c);
+      slots.delete();
+      for (int s = 0; s < 64; s++)
+        slots.push_back(s);
+      shuffle(slots);
+      foreach (slots[q]) begin
+        lane = random.below(4);
+        send(lane, data_frame(c, longint'(slots[q]) * size, size));
+        send(lane, data_frame(c, longint'(slots[q]) * size, random.chance(50) ? size : random.range(1, size)));
+      end
+      wait_finished(c);
+      settle(50);
+    end
+  endtask
+
+  // EVERY TAG LOADED, RETIRED AND RETIRED AGAIN
+  task automatic part_tag_sweep();
+    command cmds [$];
+    int mark;
+    set_lane_rate(5);
+    settle(50);
+    mark = cpl_log_value.size();
+    for (int index = 0; index < TAGS_PER_BANK; index++)
+      for (int bank = 0; bank < 4; bank++) begin
+        command c;
+        c = new_command(bank, index, random.below(5), random.range(1, 4096), random_base(0));
+        void'(load(c));
+        cmds.push_back(c);
+      end
+    foreach (cmds[q])
+      void'(retire(cmds[q].tag));
+    foreach (cmds[q])
+      void'(retire(cmds[q].tag));
+    settle(100, 100000);
+    foreach (cmds[q])
+      expect_log(mark, cmds[q].tag[11:0], '{STATUS_RETIRED, STATUS_NO_CONTEXT}, '{0, 0}, "tag sweep");
+  endtask
+
+  // ONE-CYCLE RST_N WHILE CONTEXT REQUESTS GO THROUGH THE BANKS
+  task automatic part_reset_requests();
+    ctx_item items [4];
+    command c;
+    longint first;
+    int limit;
+    set_lane_rate(5);
+    for (int k = 0; k < 24; k++) begin
+      settle(50);
+      limit = 400;
+      while (!ctx_ready && limit > 0)
+        wait_for("ctx_ready before the requests cut by rst_n", limit);
+
+      // A RETIRE of an unknown tag on every bank, and the reset k cycles after the first is taken. None of
+      // them may complete, since rst_n ends every request in flight.
+      for (int bank = 0; bank < 4; bank++)
+        items[bank] = retire(16'(fresh(bank) * 4 + bank));
+      limit = 400;
+      while (!items[0].done && limit > 0)
+        wait_for("the first RETIRE to be taken", limit);
+      wait_cycles(k);
+      c = new_command(k % 4, fresh(k % 4), 0, 64, random_base(0));
+      pulse_core_reset(1, first);
+      load_after_reset(c, first);
+    end
+  endtask
+
+  task automatic load_after_reset(command c, longint first);
+    ctx_item item;
+    item = load(c, first);
+    wait_ctx_done(item);
+    send(random.below(4), data_frame(c, 0, 64));
+    wait_finished(c);
+    wait_initialized();
+  endtask
+
+  // SHORT FRAMES OF TWO TAGS BACK TO BACK ON ONE BANK
+  task automatic part_short_pairs();
+    command a;
+    command b;
+    frame f;
+    frame g;
+    longint start;
+    int slot_a;
+    int slot_b;
+    int length;
+    int mark;
+    set_lane_rate(5);
+    b_min = 1;
+    b_max = 10;
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int beats = 2; beats <= 3; beats++) begin
+          settle(50);
+
+          // each tag with a different slot already taken
+          a = new_command(bank, fresh_half(bank, half), 0, 4096, random_base(0));
+          b = new_command(bank, fresh_half(bank, half), 0, 4096, random_base(0));
+          void'(load(a));
+          void'(load(b));
+          wait_loaded(a);
+          wait_loaded(b);
+          mark = cpl_log_value.size();
+          slot_a = random.below(64);
+          slot_b = (slot_a + 1 + random.below(63)) % 64;
+          send(0, data_frame(a, longint'(slot_a) * 64, 64));
+          send(0, data_frame(b, longint'(slot_b) * 64, 64));
+          settle(50);
+
+          // then each takes the other's slot, the two frames ending on two lanes in one cycle
+          length = 16 * beats - random.below(16);
+          f = data_frame(a, longint'(slot_b) * 64, length);
+          g = data_frame(b, longint'(slot_a) * 64, length);
+          start = cycle + 4;
+          send(1, f, start);
+          send(2, g, start);
+          settle(50, 4000);
+          void'(retire(a.tag));
+          void'(retire(b.tag));
+          wait_finished(a);
+          wait_finished(b);
+          settle(50);
+          expect_log(mark, a.tag[11:0], '{STATUS_RETIRED}, '{64 + length}, "short frames of two tags back to back, first tag");
+          expect_log(mark, b.tag[11:0], '{STATUS_RETIRED}, '{64 + length}, "short frames of two tags back to back, second tag");
+        end
+  endtask
+
+  // DROPPED FRAMES QUEUED BEHIND A STALLED WRITE PORT
+  task automatic part_stalled_drops();
+    command blocker;
+    command c;
+    frame f;
+    int other;
+    int mark;
+    set_lane_rate(5);
+    b_min = 1;
+    b_max = 10;
+    for (int bank = 0; bank < 4; bank++) begin
+      settle(50);
+      other = (bank + 1) % 4;
+      blocker = new_command(other, fresh(other), 4, 1024, random_base(0));
+      c = new_command(bank, fresh(bank), 0, 1000, random_base(1));
+      void'(load(blocker));
+      void'(load(c));
+      wait_loaded(blocker);
+      wait_loaded(c);
+      mark = cpl_log_value.size();
+
+      // Another bank's burst holds the port, then two short frames are taken and nine dropped behind them,
+      // more than the staging slots and the frame queue hold while the port is stalled.
+      w_block = 1;
+      f = data_frame(blocker, 0, 1024);
+      send(0, f);
+      wait_written(f);
+      wait_cycles(20);
+      send(1, data_frame(c, 0, 16));
+      send(1, data_frame(c, 64, 16));
+      for (int q = 0; q < 9; q++)
+        case (q % 3)
+          0: send(1, data_frame(c, 0, 16));
+          1: send(1, raw_data_frame(16'(fresh(bank) * 4 + bank), 0, 16));
+          default: send(1, data_frame(c, 960, 64));
+        endcase
+      wait_cycles(800);
+      w_block = 0;
+      wait_finished(blocker);
+      settle(50, 4000);
+      void'(retire(c.tag));
+      wait_finished(c);
+      settle(50);
+      expect_log(mark, c.tag[11:0], '{STATUS_RETIRED}, '{32}, "two frames taken ahead of drops behind a stalled port");
+    end
+  endtask
