@@ -30,7 +30,7 @@ the sign-off runs are the next work (see Status).
 | outline | about 4.5:1 | 667.5 x 145.26 um, 4.6:1 | run place-2 |
 | static IR drop | 3% a rail (1% in each partition, 2% at the top) | not yet measured | |
 | reserved M7 tracks | no top route on them | blocked in the top's floorplan (3,477 blockages); no routes yet | run place-2 |
-| sign-off | SIGNOFF PASS at every level | function checks only (lock, design, bench) | CI |
+| sign-off | SIGNOFF PASS at every level | function checks only (lock, design, bench, mutants), all passing | CI |
 
 The bench figures rest on the RTL with the platform's typical-only memory models and are cycle
 counts, so they do not depend on the corner.
@@ -50,12 +50,12 @@ Open:
   and `make signoff`.
 - Flat timing across the levels, the scan shift simulation, the four-state reset simulation and
   the other project scripts that stand beside `signoff`.
-- Mutants and coverage in CI. The items still open are in `signoff/pending`.
+- Coverage in CI, which starts at RTL freeze.
 
 ## Running it
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs, at every
-level, `signoff run --only lock,design,bench`, then the flow through global placement of
+level, `signoff run --only lock,design,bench,mutants`, then the flow through global placement of
 `ctx_bank`, the synthesis of the other levels, `signoff run --early` on every level, and the
 floorplan check on its bad case. It ends with a line `ci: N passed, N failed`.
 
