@@ -1462,14 +1462,16 @@ module sas_rx_tb;
     part_names[34] = "reset_requests";
     part_names[35] = "short_pairs";
     part_names[36] = "stalled_drops";
+    part_names[37] = "buffer_limit";
+    part_names[38] = "latency_max";
     case (test)
       "workload": run_parts = '{1, 2};
       "one_bank": run_parts = '{3, 4};
-      "drain": run_parts = '{5, 6, 7};
+      "drain": run_parts = '{38, 5, 6, 7};
       "same_tag": run_parts = '{8, 27, 9, 35};
       "errors": run_parts = '{10, 11, 24, 12, 13, 31, 32};
       "context": run_parts = '{14, 12, 9, 4, 25, 26, 15, 16, 33};
-      "throttle": run_parts = '{17, 18, 13, 36};
+      "throttle": run_parts = '{17, 18, 13, 36, 37};
       "events": run_parts = '{19, 30, 20};
       "resets": run_parts = '{21, 22, 23, 28, 29, 16, 34};
       default: begin
@@ -1859,6 +1861,20 @@ module sas_rx_tb;
     forever begin
       wait (part_now == 36);
       part_stalled_drops();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 37);
+      part_buffer_limit();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 38);
+      part_latency_max();
       part_now = 0;
     end
 

@@ -2493,3 +2493,93 @@
       expect_log(mark, c.tag[11:0], '{STATUS_RETIRED}, '{32}, "two frames taken ahead of drops behind a stalled port");
     end
   endtask
+
+  // LANE BUFFERS FILLED TO THEIR LAST BEATS WITH ND_READY LOW
+  task automatic part_buffer_limit();
+    int lengths [3] = '{1024, 960, 200};
+    frame held [4][3];
+    int places;
+    set_lane_rate(5);
+    wait_quiet("traffic ahead of the buffer limit");
+
+    // A packet of lane 1 holds the non-data output, so nothing leaves lanes 0 and 2 until nd_ready returns.
+    // Their first two frames take 124 of the 128 beats and the third cannot fit.
+    nd_block = 1;
+    send(1, nd_frame(TYPE_XFER_RDY, 256));
+    for (int lane = 0; lane < 4; lane += 2)
+      for (int q = 0; q < 3; q++) begin
+        held[lane][q] = nd_frame(TYPE_COMMAND, lengths[q]);
+        send(lane, held[lane][q], (q == 0) ? cycle + 200 : 0);
+      end
+    wait_cycles(1500);
+
+    // The stored dwords never exceed the buffer, and ready is low only with at most 4 places left
+    for (int lane = 0; lane < 4; lane += 2) begin
+      places = 128 * 4;
+      for (int q = 0; q < 3; q++) begin
+        if (held[lane][q].sent)
+          places -= 4 * ((lengths[q] + 15) / 16);
+        else if (lane_frame[lane] == held[lane][q] && lane_index[lane] > 6)
+          places -= lane_index[lane] - 6;
+      end
+      if (held[lane][2].sent)
+        fail($sformatf("lane %0d took a whole frame that does not fit its buffer while nothing could leave", lane));
+      else if (places < 0)
+        fail($sformatf("lane %0d took %0d dwords more than its buffer holds", lane, -places));
+      if (lane_ready[lane])
+        fail($sformatf("lane_ready[%0d] high with the buffer full and nothing leaving", lane));
+      else if (places > 4)
+        fail($sformatf("lane_ready[%0d] low with %0d dword places of the buffer left", lane, places));
+    end
+
+    nd_block = 0;
+    wait_quiet("the non-data frames of the full lane buffers");
+  endtask
+
+  // LATENCY READS THE LONGEST GRANT LATENCY OVER ALL LANES
+  task automatic part_latency_max();
+    command first;
+    command second;
+    command pending;
+    longint start;
+    int grant;
+    set_lane_rate(5);
+    wait_quiet("traffic ahead of the latency sweep");
+
+    // Lane 3's short frame reaches bank 0 one cycle later in each trial. A context load waiting behind lane 2's
+    // frame holds it back, so the grant latency rises from 2 to 3 once it arrives in the second idle cycle.
+    grant = latency_seen[1];
+    for (int delay = 340; delay > 290 && grant < 3; delay--) begin
+      first = new_command(0, fresh(0), 4, 1024, random_base(1));
+      second = new_command(0, fresh(0), 0, 16, random_base(1));
+      pending = new_command(0, fresh(0), 0, 16, random_base(1));
+      void'(load(first));
+      void'(load(second));
+      wait_loaded(first);
+      wait_loaded(second);
+      wait_cycles(LOAD_MARGIN + 4);
+      start = cycle + 2;
+      send(2, data_frame(first, 0, 1024), start);
+      send(3, data_frame(second, 0, 16), start + delay);
+      void'(load(pending, start + 300));
+      wait_finished(first);
+      wait_finished(second);
+      wait_loaded(pending);
+      settle(50);
+      check_latency(0);
+      grant = latency_seen[1];
+    end
+    if (grant != 3)
+      fail($sformatf("the sweep on lanes 2 and 3 left a grant latency of %0d, not 3", grant));
+
+    // A frame of lane 0 on an idle bank waits 2 cycles, and the register must still read 3
+    first = new_command(1, fresh(1), 0, 16, random_base(1));
+    void'(load(first));
+    wait_loaded(first);
+    wait_cycles(LOAD_MARGIN + 4);
+    send(0, data_frame(first, 0, 16));
+    wait_finished(first);
+    settle(50);
+    check_latency(0);
+    wait_quiet("the latency sweep");
+  endtask
