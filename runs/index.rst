@@ -90,3 +90,4 @@ macros. Overflow and DRC count stay empty until a run reaches global and detaile
 Records:
 
 - `place-1 and place-2 <place.rst>`_, the first placements and the top's reset and port fixes.
+- `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.
