@@ -42,5 +42,7 @@ Survivors left, and why no port shows them:
   the length in the last beat, which the specification leaves unspecified on ``nd_data``, and
   which go with strobes low on AXI. That last point was reasoned, not simulated.
 
-The top level's four survivors (14, 18, 19 and 93) are killed by the new parts when each is run
-alone, but the top's mutant check has not been run again on the new bench.
+Of the top level's four survivors, 14, 18 and 19 fail the new parts when each is run alone. The
+fourth, 93, is ``s4_accept`` stuck at 1 in the same expression as ctx_bank 105 and only adds
+write-backs of unchanged or invalid contexts. The top's mutant check has not been run again on
+the new bench.
