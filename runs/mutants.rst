@@ -22,9 +22,9 @@ specification defines at the ports of ``sas_rx``, the reason below. Runs named h
      - 19 of 20
      - 19, 109
    * - sas_rx
-     - 27 of 30
+     - 30 of 30
      - 19 of 20
-     - 14, 18, 19, 93 before the new parts; not run again since
+     - 93 (27 of 30 before the new parts, with 14, 18 and 19 also left)
 
 Survivors left, and why no port shows them:
 
@@ -42,7 +42,7 @@ Survivors left, and why no port shows them:
   the length in the last beat, which the specification leaves unspecified on ``nd_data``, and
   which go with strobes low on AXI. That last point was reasoned, not simulated.
 
-Of the top level's four survivors, 14, 18 and 19 fail the new parts when each is run alone. The
-fourth, 93, is ``s4_accept`` stuck at 1 in the same expression as ctx_bank 105 and only adds
-write-backs of unchanged or invalid contexts. The top's mutant check has not been run again on
-the new bench.
+At the top level the new parts catch 14, 18 and 19. The one left, 93, is ``s4_accept`` stuck at
+1 in the same expression as ctx_bank 105 and only adds write-backs of unchanged or invalid
+contexts. The figures of this table come from the landing checks run on a clean checkout of
+commit 3c3a5d8.
