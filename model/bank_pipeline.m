@@ -78,7 +78,7 @@ var
   -- Ghost: context accesses between the input register and their check
   inFlight: 0..SEQ_COUNT;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure clearStage(var s: Stage);
 begin

@@ -170,7 +170,7 @@ var
 
   hostSeq: array [Bank] of Seq;
 
--- HELPERS
+-- FUNCTIONS
 
 function bankOf(t: Tag): Bank;
 begin
