@@ -49,6 +49,27 @@ proc sta_pin {iterm} {
   return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# TIMING-DRIVEN PLACEMENT'S BUFFERS
+# Timing-driven global placement buffers the long nets before any repeater stands, and keeps its
+# buffers. On route-4's top 562 of them stood in channel 3, 8 um wide, beside 786 of the planned
+# repeaters on the same buses, and its global route overflowed there (528 after repair, all at
+# x 480 to 500 um). Those in channels 1 to 3 and in the rows along the banks are removed here,
+# so the buses get the planned repeaters alone; those in the west channel and the east region,
+# among the logic they serve, stay.
+set placement_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match place* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set span [lindex $spans [span_index [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  if {[lindex $span 2] eq "partition" || [lindex $span 3] in {channel_1 channel_2 channel_3}} {
+    lappend placement_buffers [$inst getName]
+  }
+}
+if {[llength $placement_buffers]} {
+  remove_buffers {*}$placement_buffers
+}
+puts "Placement buffers removed from the channels and the rows along the banks: [llength $placement_buffers]"
+
 # BUS NETS
 # Top nets on a partition pin of the inter-partition buses. A register with only QN reaches its
 # bus pin through an inverter, which global placement may draw towards the far pin, leaving the
