@@ -150,34 +150,12 @@ proc repair_routed {out setup_margin hold_margin} {
   unroute_marker_nets $out/route_drc.rpt
   unroute_scan_enable_nets
   global_route -end_incremental
-  # The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231).
-  # The pin is read from this stage's log, its net's wires are removed, and the route runs again.
-  set attempts 0
-  # New cells are not padded. In run route-4 a free site on each side of every new and resized
-  # cell, meant against DRT-1231, did not keep it away: the bank's ECO stopped on a D pin of an
-  # untouched flop with and without the padding, and its restarted route ended at 513 markers after
-  # three passes and 461 after eight (route-3's bank ECO, with no DRT-1231, ended at 11). The
-  # route has eight passes; a route that restarts after DRT-1231 is still to be mended.
-  while {[catch {detailed_route -droute_end_iter 8 -output_drc $out/eco_drc.rpt -verbose 0} message]} {
-    flush stdout
-    set channel [open $out/finish.log]
-    set log [read $channel]
-    close $channel
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins] || [incr attempts] > 5} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "Net [$net getName] routed again for its pin $pin"
-      }
-    }
-    global_route -end_incremental
-  }
-  puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $inst_count}] cells added, [detailed_route_num_drvs] router markers (see $out/eco_drc.rpt)"
+  # The detailed route of the changed nets runs in a session of its own, which reads the database
+  # written here (flow/scripts/finish_route.tcl). Run in this session, after the repair and the
+  # detailed placement, it stopped with DRT-1231 (a pin without access point) on a D pin of an
+  # untouched flop of the bank, in run route-4 with and without padding around the new cells;
+  # a route restarted in the same session ended at 461 to 513 markers. The same database read
+  # into a new session passed pin access and routed (run route-5, runs/route5.rst).
+  set ::eco_route 1
+  puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $inst_count}] cells added, nets to route in the next session"
 }

@@ -1,0 +1,76 @@
+source flow/lib/kit.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/reports.tcl
+source flow/lib/eco.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out $::env(BUILD_DIR)
+set_thread_count 6
+
+# DESIGN
+# The database after the level's repairs (flow/scripts/finish.tcl), with their nets unrouted.
+read_db $out/eco_placed.odb
+read_corner_views {SS FF} $partitions
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/route.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+source $rc_script
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
+set_dont_use $dont_use_cells
+
+# ECO ROUTE
+set channel [open $out/eco_route.txt]
+set eco_route [string trim [read $channel]]
+close $channel
+# Every signal wire is removed and the block is routed again on its global routes, those of the
+# changed nets updated by the repair's incremental global route. Routing only the changed nets,
+# the bank's route stopped in its third pass with DRT-1231 (no access point) on the D pin of an
+# untouched flop, in a session of its own as well as after the repair (run route-5); a route of
+# the whole block starts from pin access as the route stage does, which has not met DRT-1231 in
+# any run.
+if {$eco_route} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  puts "ECO route: wires of $removed nets removed"
+  detailed_route -droute_end_iter 8 -output_drc $out/eco_drc.rpt -verbose 1
+  puts "ECO route: [detailed_route_num_drvs] router markers (see $out/eco_drc.rpt)"
+}
+write_db $out/eco.odb
+
+# FILL
+# Plain fillers only: decaps placed after routing can break spacing to the wires. Each flavour
+# has its own, since a filler must match the implant of the cells beside it.
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+check_supply_pins
+
+# DATABASE, DEF AND NETLIST
+write_db $out/final.odb
+write_def $out/final.def
+set physical_only {}
+foreach master [concat $fill_cells $tap_master] {
+  lappend physical_only $master
+}
+write_verilog -remove_cells $physical_only $out/final.v
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/final.spef
+}
+report_checks -path_delay max -scenes SS -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout capacitance slew} > $out/final_paths.rpt
+report_checks -path_delay min -scenes FF -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout capacitance slew} >> $out/final_paths.rpt
+report_stage $out/final_report.txt
+report_corners $out/final_report.txt
