@@ -1,0 +1,145 @@
+Fifth routed pass
+=================
+
+Run route-5 continues route-4's build: the partitions' routed databases of route-4 go through a
+new finish stage, and the top is placed again from route-4's floorplan with a change to its
+repeater stage, then clocked, globally routed and detail-routed. OpenROAD stages run on 4
+threads, detailed route and finish on 6 at the partitions and 8 at the top. Figures from the
+flow's stage reports time both corners in one session; sign-off's figures time one corner at a
+time.
+
+ECO route and DRT-1231
+----------------------
+
+Route-4's bank ECO (27 hold buffers, 1 slew buffer) stopped in its detailed route with DRT-1231
+on the D pin of an untouched flop, with and without padding around the new cells, and its route
+restarted in the same session ended at 461 to 513 markers. Two trials on the database written
+just before that route (``eco_placed.odb``):
+
+- read into a new session and routed as it stood (the changed nets only, eight passes), it
+  passed pin access and the first pass (2,029 markers), and its second pass took them to 459;
+  the third pass stopped on the same pin::
+
+     [ERROR DRT-1231] Pin u_beat_queue.entry\[0\].data\[37\]$_DFF_P_/D does not have access point
+
+- the same database with every access point cleared first passed pin access as well; it was
+  stopped in its first pass, once the first trial showed that pin access was not where it
+  failed.
+
+So the pin's access point is lost during a route of the changed nets only, in a session of its
+own too, not at its start. The finish stage now runs in two sessions (``flow/scripts/finish.tcl``
+for the repairs and ``flow/scripts/finish_route.tcl`` for the route, fill and views), and the
+second removes every signal wire and routes the whole block again on its global routes, the
+changed nets' guides taken from the repair's incremental global route, as the route stage does.
+
+Bank
+----
+
+The finish stage on route-4's routed bank (unchanged since route-4): the repair added 1 slew
+buffer and 27 hold buffers (42 hold endpoints, worst at a memory's write data pin), and the new
+session removed the wires of every signal net and routed the block in 54 minutes. Markers after
+each pass::
+
+   6,149  661  576  37  9  9  2  2  2
+
+The two left are the spot that every run since route-3 has left, at the staging high macro's
+pin edge, where ``in_data[127]`` meets the macro's supply on M4 at (48.2, 24.06) um. Stage
+report on the final wires: setup +125.6 ps at SS, hold +5.8 ps at FF, register skew 57.4 ps at
+SS and 44.8 ps at FF, 458 hold buffers.
+
+Sign-off (``signoff run signoff/ctx_bank.toml -j 6 --record``, 23 minutes)::
+
+   SIGNOFF FAIL ctx_bank (not signed off): 25 passed; failed: electrical; open: routing, lvs
+
+- slack: passes, setup +125.6 ps at SS, hold +5.8 ps at FF, both modes.
+- routing and lvs: the two markers above, one of them a short from VDD to ``in_data[127]``.
+- electrical: 23 pins over the 320 ps slew limit at SS (worst ``place932/A`` 384 ps, then the
+  loads of ``_16922_`` at 339 to 345 ps), 20 at TT and 45 at FF. The repair saw one slew miss
+  on the route stage's wires; the whole-block route after it lengthened those nets, and the
+  flow's own report on the final wires shows the same 23. The ECO's repair needs a slew margin
+  for the route that follows it; that is not yet run.
+- drc, ir (inside its 1%), placement, macros, clocks, crossings, equivalence and the rest pass.
+
+The project's own checks on this layout pass: layout targets (utilization 50.49% against 52%,
+SLVT 0.01%, register skew 57.4 ps at SS against 80), scan shift (2 chains, 3,995 flops) and
+the four-state reset (RTL and netlist).
+
+Top: placement buffers and channel 3
+------------------------------------
+
+Route-4's top overflowed 528 times after its global route's repair, all at x 480 to 500 um
+(channel 3, 8.05 um between banks 2 and 3, and its mouth), and the placement picture showed a
+dense block of cells there at y 29 to 50 um. Counted on that placement, channel 3 held 786
+planned repeaters, 210 local bus drivers and 562 buffers from timing-driven global placement
+(named ``place*``), which buffers the long nets before any repeater is planned and keeps its
+buffers; the repeaters were then planned on nets already buffered.
+
+Two trials, each judged by a global route of three overflow rounds on the placement alone
+(``signoff`` not involved; same floorplan, same scripts otherwise):
+
+::
+
+   placement                                       overflow   channel 3 (x 480-520)   west (x 80-160)
+   route-4 as built                                    1,426         886                    498
+   passing repeaters kept at one height per net        1,676         993 (and 180 east)     465
+   placement buffers removed from channels 1-3          558           4                    526
+   and the rows along the banks
+
+Keeping each passing net at one height across the gaps made it worse, and was dropped. Removing
+timing-driven placement's buffers from channels 1 to 3 and from the rows along the banks (1,662
+buffers; those in the west channel and east region stay) before the repeaters are planned gave
+2,339 repeaters on 1,379 crossing nets (channel 3: 934, of which 625 passing), setup +3.0 ps at
+placement, and emptied channel 3's hot spot. This is the change adopted
+(``flow/sas_rx/repeaters.tcl``).
+
+Top: tree and global route
+--------------------------
+
+The tree stage on that placement: register skew 87.6 ps at SS and 58.0 ps at FF on the
+placement's estimates, 4,971 hold buffers, setup -88.7 ps (AXI4-Lite paths timed across
+corners), hold -133.7 ps at FF at 53 endpoints.
+
+Global route: 964 overflow after the first three rounds, then repair, and 0 overflow after the
+fifteen rounds of the final route (route-4: 528)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              568233        188540           33.18%             0 /  0 /  0
+   M3              706218        284691           40.31%             0 /  0 /  0
+   M4              565334        182557           32.29%             0 /  0 /  0
+   M5              526151        185419           35.24%             0 /  0 /  0
+   M6             2049075        677726           33.07%             0 /  0 /  0
+   M7             1077046        115739           10.75%             0 /  0 /  0
+   Total          5492057       1634672           29.76%             0 /  0 /  0
+
+Timing on the global routes is far from met: setup -572.5 ps at SS (589 endpoints; worst
+``g_crossbar[3].u_selector.owned[2]`` to ``bank_data[110]``), hold -200.0 ps at FF (1,070
+endpoints) and -282.5 ps at SS. The register tree reads 612 to 963 ps at SS (skew 351 ps) where
+the placement estimate gave 593 to 681 ps. A hold path read on the global routes shows the cause
+in the west channel's register tree (``clock_registers_23``): its first levels drive 68.5 and
+68.8 fF and take 162 and 159 ps, so registers of the crossbar are clocked up to 1,010 ps, about
+300 ps after the ingress that launches their data::
+
+     2   68.49   72.04   31.67  641.69 ^ clkbuf_0_clock_registers_23/Y (BUFx12_ASAP7_75t_L)
+     4   68.76   81.43  162.13  803.81 ^ clkbuf_1_1_0_clock_registers_23/Y (BUFx12_ASAP7_75t_L)
+     8   20.58   44.59  159.30  963.11 ^ clkbuf_3_7_0_clock_registers_23/Y (BUFx12_ASAP7_75t_L)
+                               -214.47   slack (VIOLATED)
+
+At the tree stage the same two nets carried 12.0 and 9.5 fF of wire on the placement estimate;
+on the global routes they carry 66.2 and 64.1 fF. Their guides show why: from x 119 um each
+runs west on M6 over the whole ingress to x 9.1 um, beyond the ingress's west edge, turns on M7
+there, and comes back east on M6, a detour of about 220 um a branch::
+
+   net clknet_0_clock_registers_23
+     M6 9.12 38.19 119.13 38.76
+     M7 9.12 38.19 9.69 71.82
+     M6 9.12 71.25 35.34 71.82 ... 119.13 72.96
+
+The first global route's vertical overflow lay at x 80 to 160 um (526 of its 558 in the trial
+above): over the ingress's east part, the west channel and bank 0's west part, where the
+crossbar's logic (12 um of channel) meets the ingress's lane pins, M5 is closed over the
+partitions and only M7 runs north and south. The repair rounds cleared the overflow by sending
+nets around, and the register tree's vertical links were among them. The next work at the top is
+therefore the west channel's vertical demand (the crossbar's placement against the ingress's
+pins, or a wider west channel) together with the tree's routes (its nets routed ahead of the
+signal nets, or held to their region). The detailed route was started on this global route so
+that the bus plan, the reserved M7 tracks, shorts and IR drop can be measured on a routed top.
