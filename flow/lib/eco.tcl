@@ -121,7 +121,9 @@ proc unroute_marker_nets {report} {
 # routing of the nets it changed. Extraction in this session would drop the router's patches and
 # leave the incremental route with broken nets, so the SPEF comes from the route stage and the
 # block is extracted again only once its database is written.
-proc repair_routed {out setup_margin hold_margin} {
+# A level may give the slew and capacitance repair a margin (percent), for the route of the whole
+# block that follows it (flow/scripts/finish_route.tcl).
+proc repair_routed {out setup_margin hold_margin {slew_margin 0}} {
   global hold_cells
   foreach corner {SS FF} {
     read_spef -corner $corner $out/route.spef
@@ -137,7 +139,11 @@ proc repair_routed {out setup_margin hold_margin} {
   global_route -start_incremental
   # Slew and capacitance first: a detour that the router took around a memory can leave a weak
   # driver over the limit.
-  repair_design
+  if {$slew_margin} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  } else {
+    repair_design
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
