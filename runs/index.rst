@@ -186,6 +186,28 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      -
      - 34,678 after the tree
      - 5,931 after the tree
+   * - route-5
+     - 3079ae5
+     - ctx_bank
+     - finish (whole-block ECO route), sign-off
+     - +125.6
+     - 0
+     - +5.8
+     - 0
+     - 2
+     - 16,999
+     - 2,683
+   * - route-5
+     - 35c2140
+     - sas_rx
+     - global route (detailed route stopped after its first pass)
+     - -572.5
+     - -119,344
+     - -200.0
+     - 0
+     - 24,580 after one pass
+     - 33,111
+     - 5,809
 
 Records:
 
@@ -196,6 +218,8 @@ Records:
   the early views, and where each level stands.
 - `route-4 <route4.rst>`_, every level from an empty build at the new outlines: the bank's ECO,
   the top's bus repeaters, clock structure and floorplan, and what was not run.
+- `route-5 <route5.rst>`_, the ECO's route of the whole block, the top's placement buffers and
+  channel 3, its global route without overflow and its register tree's detour.
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.

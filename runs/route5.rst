@@ -64,6 +64,54 @@ The project's own checks on this layout pass: layout targets (utilization 50.49%
 SLVT 0.01%, register skew 57.4 ps at SS against 80), scan shift (2 chains, 3,995 flops) and
 the four-state reset (RTL and netlist).
 
+Bank, second attempt
+--------------------
+
+Both misses of the first bank were taken at their cause, and the bank went through its flow
+again from the floorplan (commit ace0024):
+
+- The staging register file's M4 obstruction stops 0.1 um inside its east and west edges,
+  while its VDD and VSS straps run on to 0.048 um from each edge; the router took input-bus wires
+  through that strip on the pin side, among the straps' ends. Both strips are now closed on M4,
+  on the pin side up to 0.024 um from the pins.
+- The ECO's slew and capacitance repair gets 20% margin, for the whole-block route after it.
+
+Route stage: 6,142, 672, 452, 54, 3, 3 markers after its passes (41 minutes); setup +126.6 ps,
+hold -4.7 ps at FF at 4 endpoints before the ECO. The ECO then found 14 slew misses with the
+margin (6 buffers, 3 resizes) and 61 hold endpoints (37 hold buffers), and its whole-block route
+ended with 1 marker after eight passes (51 minutes)::
+
+   6,001  724  494  34  20  15  15  1  1
+
+   violation type: Metal Spacing
+     srcs: obstruction:  net:u_rmw.s1_in_range
+     bbox = (39.9230, 34.8480) - (39.9600, 34.8720) on Layer M4
+
+The pin edge's short is gone. The marker left is a wire's spacing to the new obstruction on the
+far side (x 39.96 um, the memory's west edge, where there are no pins): that strip had no marker
+in any run, and closing it brought the router's M4 wires outside the memory under the rule of
+spacing to an obstruction, which they had not met before. Stage report on the final wires: setup
++132.0 ps at SS, hold +5.2 ps at FF, register skew 57.8 ps at SS and 44.1 ps at FF.
+
+Sign-off of the second bank (``signoff run signoff/ctx_bank.toml -j 6 --record``, 14 minutes)::
+
+   SIGNOFF FAIL ctx_bank (not signed off): 25 passed; failed: lvs; open: routing, electrical
+
+- lvs: no shorts. It failed only on the pending row written for the first bank's short, which
+  no longer fails; the row is removed.
+- routing: the one marker above (spacing to the far strip's obstruction).
+- electrical: 24 pins over 320 ps at SS and TT, 30 at FF, all on the scan enable's tree (worst
+  ``stage_data[125]$_DFF_P_/SE``, 350 ps at SS, 368 ps at FF). The margin cleared the other
+  nets. The ECO runs in functional mode, whose case analysis holds ``scan_en``, and repair_design
+  leaves a net under case analysis alone, as the place stage's comment records; the whole-block
+  route then lengthened the tree's wires. The fix is to lift the case around the ECO's repair.
+- slack passes (setup +131.7 ps at SS, hold +5.2 ps at FF), IR drop 0.50% on VDD and 0.65% on
+  VSS against 1%, drc, clocks, crossings, equiv, rtl and the rest pass.
+
+Own checks on the second bank pass: layout targets (utilization 50.50% against 52%, SLVT 0.02%,
+register skew 57.8 ps at SS), scan shift and the four-state reset. The second bank replaces the
+first in the build; its figures are in ``runs/signoff.csv``.
+
 Top: placement buffers and channel 3
 ------------------------------------
 
@@ -137,9 +185,21 @@ there, and comes back east on M6, a detour of about 220 um a branch::
 The first global route's vertical overflow lay at x 80 to 160 um (526 of its 558 in the trial
 above): over the ingress's east part, the west channel and bank 0's west part, where the
 crossbar's logic (12 um of channel) meets the ingress's lane pins, M5 is closed over the
-partitions and only M7 runs north and south. The repair rounds cleared the overflow by sending
+partitions and only M7 runs north and south. Read from the partitions' LEFs, the two pin bands
+that the crossbar joins do not overlap: the ingress's 644 east-edge pins (512 of them
+``xl_data``) lie at y 70.9 to 132.6 um in the ingress, 76 to 138 um in the top, and each bank's
+151 west-edge pins (``xb_*``) at y 11.0 to 45.5 um in the bank, 16 to 51 um in the top. Every
+lane bit fans out to four selectors and every selector output goes down to its bank's band, so
+some 1,000 nets move 30 to 120 um north or south inside the west channel. The repair rounds cleared the overflow by sending
 nets around, and the register tree's vertical links were among them. The next work at the top is
-therefore the west channel's vertical demand (the crossbar's placement against the ingress's
-pins, or a wider west channel) together with the tree's routes (its nets routed ahead of the
-signal nets, or held to their region). The detailed route was started on this global route so
-that the bus plan, the reserved M7 tracks, shorts and IR drop can be measured on a routed top.
+therefore the west channel's vertical demand, at its cause: the ingress's lane pins brought to
+the banks' band (a change of the ingress's pin plan, which takes the ingress through its flow
+again), or the banks' input pins raised to the ingress's; then the tree's routes (its nets
+routed ahead of the signal nets, or held to their region).
+
+The detailed route was started on this global route (8 threads, up to 64 passes), so that the
+bus plan, the reserved M7 tracks, shorts and IR drop could be measured on a routed top. Its first
+pass took 57 minutes and left 24,580 markers (route-3's top: 5,323 after two passes). The stage
+writes its database only at its end, which could not come inside this session, and the tree's
+detour has to be mended before a routed top can meet timing, so the route was stopped after its
+first pass and its threads given to the bank's second attempt (above). No top of route-5 is routed.

@@ -11,13 +11,16 @@ the north edge for firmware. The block is a top level over two hardened partitio
 
 The design is **not signed off**. In run route-3 every level went to GDS and through a whole
 sign-off run: the bank ended OPEN on its router's last markers, the ingress OPEN on one hold
-miss, 22 slew misses and router markers that an ECO cut short would have mended, and the top
-FAIL on 13 checks of its first routed layout, timing, routing and clocks among them. Run route-4,
-not finished at this landing, builds every level again from an empty build at the outlines of
-the locked die-area goals, with the top's bus repeaters, its clock structure and its new scan
-order: both partitions are routed (ingress 37 router markers, bank 14), their ECOs and the top's
-route are not finished, and no route-4 layout is signed off yet (`runs/route4.rst`). The misses
-of every level stand in `signoff/pending` with their figures (see Status and `runs/`).
+miss, 22 slew misses and router markers, and the top FAIL on 13 checks of its first routed
+layout. Runs route-4 and route-5 build every level again at the outlines of the locked die-area
+goals. In route-5 the bank's finish stage routes the whole block again after its repairs (its
+route of the changed nets alone had stopped on DRT-1231); with the staging memory's edge strips
+closed, the bank's layout has no short and its timing passes, and it is left open on one router
+marker and 24 slew pins of its scan enable; the top's global route
+reached zero overflow once timing-driven placement's buffers were taken out of the channels,
+but its register tree detours in the west channel (setup -572.5 ps, hold -200.0 ps at global
+route), and the top is not detail-routed (`runs/route5.rst`). The misses of every level stand in
+`signoff/pending` with their figures (see Status and `runs/`).
 
 ![Routed top level, ingress at the west end and the four banks east of it](runs/sas_rx_route.png)
 
@@ -29,16 +32,16 @@ of every level stand in `signoff/pending` with their figures (see Status and `ru
 | data frames, every frame on one bank | 66 cycles a frame at most | 66.00 cycles | bench `test=one_bank` |
 | lane buffer read to staging write | 6 cycles at most | 4 cycles in the bench; 4 register stages in flat timing, worst setup -1449.8 ps at SS on the stage from the crossbar into the banks | LATENCY register, every bench run; runs/flat.rst |
 | request to grant at a lane | 4 cycles at most | 4 cycles in the bench (2 with no context request waiting); 2 register stages in flat timing, worst setup +246.6 ps at SS | as above |
-| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +89.7 ps; lane_ingress +29.6 ps; sas_rx -993.0 ps | sign-off, run route-3 |
-| hold at FF | no negative slack | ctx_bank +6.1 ps; lane_ingress -7.9 ps, one endpoint; sas_rx -172.8 ps | sign-off, run route-3 |
+| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +131.7 ps (route-5); lane_ingress +29.6 ps, sas_rx -993.0 ps (route-3); sas_rx -572.5 ps at global route (route-5, flow's report) | sign-off, runs route-5 and route-3 |
+| hold at FF | no negative slack | ctx_bank +5.2 ps (route-5); lane_ingress -7.9 ps at one endpoint, sas_rx -172.8 ps (route-3); sas_rx -200.0 ps at global route (route-5, flow's report) | sign-off, runs route-5 and route-3 |
 | size | about 110,000 placed cells, 32 macros | 126,178 placed cells with taps after the tree and repair, 32 macros | route reports, run route-3 |
-| SLVT share | 25% of cells a level at most | ctx_bank 0.04%, lane_ingress 0.05%, sas_rx 0.22% (fill cells of every flavour left out) | check_layout, run route-3 |
-| utilization after routing | ingress 54%, bank 52% | route-3: bank 49.35%, ingress 53.30% (fill cells left out); route-4, new outlines, before the ECO: bank 50.5%, ingress 49.4% | check_layout, run route-3; route reports, run route-4 |
+| SLVT share | 25% of cells a level at most | ctx_bank 0.02% (route-5), lane_ingress 0.05%, sas_rx 0.22% (route-3; fill cells of every flavour left out) | check_layout, runs route-5 and route-3 |
+| utilization after routing | ingress 54%, bank 52% | bank 50.50% at the new outline (route-5); ingress 53.30% at the old outline (route-3), 49.4% at the new one before its ECO (route-4); fill cells left out | check_layout, runs route-5 and route-3; route report, run route-4 |
 | outline | about 4.5:1; ingress at most 13,400 um2, bank 15,600, top 97,000 | top 667.494 x 145.260 um, 4.6:1, 96,960 um2; ingress 99.846 x 134.190 um (13,398 um2), bank 116.208 x 134.190 um (15,594 um2) from run route-4 | floorplan |
-| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.50%; lane_ingress 0.47%; sas_rx 17.7% (VDD), on a layout whose router shorts join VDD to VSS | sign-off, run route-3 |
+| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.50% VDD, 0.65% VSS (route-5); lane_ingress 0.47%; sas_rx 17.7% (VDD), on a layout whose router shorts join VDD to VSS (route-3) | sign-off, runs route-5 and route-3 |
 | reserved M7 tracks | no top route on them | 0 of 45,729 top M7 shapes and V6 or V7 cuts touch a reserved track, read from route-3's routed DEF | check_layout, run route-3 |
 | coverage | 90% of lines and branches | ctx_bank and lane_ingress 100%, sas_rx 99.8% of lines and branches | CI |
-| sign-off | SIGNOFF PASS at every level | ctx_bank OPEN (router markers); lane_ingress OPEN (the missing ECO's hold and slew misses, router markers); sas_rx FAIL | runs/signoff.rst |
+| sign-off | SIGNOFF PASS at every level | ctx_bank route-5: FAIL on a pending row that no longer failed (removed; an --only run of lvs, routing and electrical then gave lvs PASS), open on 1 router marker and 24 slew pins of the scan enable; lane_ingress OPEN and sas_rx FAIL (route-3) | runs/route5.rst, runs/signoff.rst |
 
 The bench figures rest on the RTL with the platform's typical-only memory models and are cycle
 counts, so they do not depend on the corner. Slack figures that touch a memory are estimates,
@@ -76,22 +79,23 @@ Own checks on the layouts of run route-3:
 - Flat timing: FAIL in both modes at SS and FF (setup -1449.8 ps and hold -93.0 ps at SS), with
   both latencies found as register stages, 4 of 6 and 2 of 4 cycles (runs/flat.rst).
 
-Own checks of run route-4: on the bank's final netlist of its first ECO, scan shift (2 chains,
-3,995 flops), four-state reset and the layout targets pass. No other level of route-4 has a final
-netlist yet.
+Own checks of run route-5: on the second bank's final layout (commit ace0024) the layout
+targets, scan shift (2 chains, 3,995 flops) and the four-state reset pass. No other level of
+route-5 has a final netlist.
 
 Open:
 - Every item of `signoff/pending`.
-- The bank's and the ingress's ECO on route-4's layouts, then both partitions' sign-off.
-- The top of route-4's floorplan (rows along bank 3 kept thin): global route overflow (1,051
-  after its first three rounds, in the west channel and channel 3), its detailed route on 8
-  threads from a global route without overflow, its finish and sign-off; repair on the routed
-  top's wires.
-- The top's context-load handshake (`u_context`), placed east of its ports and clock gate, and
-  the clock gates' enables timed across two corners in the flow (runs/route4.rst).
-- Flat timing, the bus measurement and the hand-off read-back on a route-4 top.
-- The top of route-3 was built on the partitions' early views (runs/route3.rst), and route-4's
-  top so far on the ingress's early views; `make` builds it on their final views.
+- The bank: the scan enable's slew (the ECO's repair runs under functional mode's case
+  analysis, which keeps it off that net) and the spacing marker at the staging memory's far edge
+  strip (runs/route5.rst).
+- The ingress: its finish stage (repairs, then the route of the whole block) had not ended at
+  this landing; then its sign-off.
+- The top: the west channel's vertical demand (the ingress's lane pins at y 76 to 138 um, the
+  banks' input pins at y 16 to 51 um) and its register tree's detour over the ingress (skew 351
+  ps at SS on the global routes); then its detailed route on 8 threads, finish and sign-off.
+- Flat timing, the bus measurement and the hand-off read-back on a routed route-5 top.
+- Route-5's top was placed and clocked on the bank's route-4 views and the ingress's early views
+  (`VIEWS_sas_rx=`); `make` builds it on the partitions' final views.
 
 ## RTL freeze
 
@@ -124,7 +128,7 @@ floorplan check on its bad case. It ends with a line `ci: N passed, N failed`.
 | `make cts-LEVEL` | clock tree, port budgets against it, repair at both corners |
 | `make groute-LEVEL` | global route and repair on its parasitics |
 | `make route-LEVEL` | detailed route and extraction |
-| `make finish-LEVEL` | ECO on the extracted wires, fill, database, DEF, netlist, SPEF, GDS and picture |
+| `make finish-LEVEL` | repairs on the extracted wires, then in a second session the route of the whole block, fill, database, DEF, netlist, SPEF, GDS and picture |
 | `make abstract-LEVEL` | a level's LEF (whole, and as the top's routing view without its M5 obstruction) and its Liberty views from the routed database, one corner a session |
 | `make early-views-LEVEL` | a partition's LEF and Liberty views from its clock-tree database, into the same files, so that a top can start early (its stages then run with `VIEWS_sas_rx=`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
