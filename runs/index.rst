@@ -198,6 +198,28 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 16,999
      - 2,683
    * - route-5
+     - ace0024
+     - ctx_bank
+     - second bank from the floorplan, finish, sign-off
+     - +131.7
+     - 0
+     - +5.2
+     - 0
+     - 1
+     - 17,012
+     - 2,685
+   * - route-5
+     - 3079ae5
+     - lane_ingress
+     - finish (whole-block ECO route), sign-off
+     - +12.2
+     - 0
+     - +5.7
+     - 0
+     - 10
+     - 24,871
+     - 4,026
+   * - route-5
      - 35c2140
      - sas_rx
      - global route (detailed route stopped after its first pass)

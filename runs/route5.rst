@@ -112,6 +112,37 @@ Own checks on the second bank pass: layout targets (utilization 50.50% against 5
 register skew 57.8 ps at SS), scan shift and the four-state reset. The second bank replaces the
 first in the build; its figures are in ``runs/signoff.csv``.
 
+Ingress
+-------
+
+The finish stage on route-4's routed ingress (37 markers, setup +26.3 ps, hold +1.6 ps): the
+repair found 12 slew misses (10 buffers) and 10 hold endpoints (10 hold buffers), and the new
+session routed the whole block again in 3 hours 42 minutes on 6 threads, beside the bank's runs
+and the top's route. No DRT-1231. Markers after each pass::
+
+   14,151  3,250  2,548  405  89  28  26  20  10
+
+The ten left: two M4 shorts at (21.0, 104.7) um, one M2 short at (59.1, 91.2) um, and seven
+spacing and end-of-line markers in one window at (76.5 to 77.0, 71.9 to 77.8) um on M2 to M4.
+Stage report on the final wires: setup +12.7 ps at SS, hold +5.7 ps at FF, register skew 70.3 ps
+at SS and 47.0 ps at FF, 961 hold buffers. This ingress ran the ECO without a slew margin (its
+level file asks for none), and the library's default keeps that behaviour.
+
+Sign-off (``signoff run signoff/lane_ingress.toml -j 8 --record``, 14 minutes)::
+
+   SIGNOFF FAIL lane_ingress (not signed off): 23 passed; failed: drc, slack; open: routing, lvs, electrical
+
+- slack: passes on its paths (setup +12.2 ps at SS, hold +5.7 ps at FF, both modes); it failed
+  only on the pending row of route-3's hold miss, which no longer fails, and the row is removed.
+- drc: 2 of M4.S.2 at (76.96, 71.87) um, in the router's marker window.
+- routing: the 10 markers; lvs: 2 shorts (VSS to ``g_lane[2].u_lane.buffer_write_data[125]``,
+  ``_13136_`` to ``net1813``); electrical: 8 pins over 320 ps at SS, worst 324.3 ps.
+- IR drop 0.42% and 0.38% against 1%, clocks, crossings, equiv, rtl and the rest pass.
+
+Own checks on this layout pass: layout targets (utilization 49.43% against 54%, SLVT 0.07%,
+register skew 70.3 ps at SS against 80), scan shift (5,787 flops in their chains) and the
+four-state reset.
+
 Top: placement buffers and channel 3
 ------------------------------------
 
