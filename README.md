@@ -16,9 +16,9 @@ layout. Runs route-4 and route-5 build every level again at the outlines of the 
 goals. In route-5 the bank's finish stage routes the whole block again after its repairs (its
 route of the changed nets alone had stopped on DRT-1231); with the staging memory's edge strips
 closed, the bank's layout has no short and its timing passes, and it is left open on one router
-marker and 24 slew pins of its scan enable; the ingress's timing passes too, and it is left on
-10 router markers, 2 shorts and 8 slew pins; the top's global route
-reached zero overflow once timing-driven placement's buffers were taken out of the channels,
+marker and 24 slew pins of its scan enable; the ingress's timing passes too, and it fails
+drc on 2 M4.S.2 markers in one window and is open on 10 router markers, 2 shorts and 8 slew
+pins; the top's global route reached zero overflow once timing-driven placement's buffers were taken out of the channels,
 but its register tree detours in the west channel (setup -572.5 ps, hold -200.0 ps at global
 route), and the top is not detail-routed (`runs/route5.rst`). The misses of every level stand in
 `signoff/pending` with their figures (see Status and `runs/`).
