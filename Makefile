@@ -96,16 +96,17 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 
 # FINAL FIXES, FILL, DATABASE AND DEF
 $(BUILD)/%/final.hash: $(BUILD)/%/route.odb FORCE
-	$(call update_hash,$(BUILD)/$*/route.odb $(VIEWS_$*) flow/scripts/finish.tcl flow/scripts/finish_route.tcl $(FLOW_LIB_FINISH) $(addprefix flow/$*/,setup.tcl eco.tcl) constraints/$*.func.sdc)
+	$(call update_hash,$(BUILD)/$*/route.odb $(VIEWS_$*) flow/scripts/finish.tcl flow/scripts/finish_route.tcl flow/scripts/finish_final.tcl $(FLOW_LIB_FINISH) $(addprefix flow/$*/,setup.tcl eco.tcl) $(wildcard flow/$*/route_fix.tcl) constraints/$*.func.sdc)
 
 # The stage also writes final.def, final.v and final.spef. They are not named as targets: with
 # two targets on this rule, make remade the stage when the GDS asked for the DEF, although its
 # hash was older than both.
-# Two sessions: the repairs, then the route of the nets they changed, fill and the final views
-# (the reason is in flow/lib/eco.tcl).
+# Three sessions: the repairs; the route of the nets they changed (the reason is in
+# flow/lib/eco.tcl); then the level's wire fixes, fill and the final views.
 $(BUILD)/%/final.odb: $(BUILD)/%/final.hash
 	$(call run_openroad,finish,$*)
 	$(call run_openroad,finish_route,$*)
+	$(call run_openroad,finish_final,$*)
 
 # GDS
 # The technology file's LEF paths count from the DEF's folder, where KLayout resolves them. KLayout

@@ -30,7 +30,7 @@ lane_ingress,power_mw,64.2062
 lane_ingress,setup_slack_ns,0.011546
 lane_ingress,synth_cells,21479
 lane_ingress,timed_endpoints,26182
-lane_ingress,wire_length_um,268142
+lane_ingress,wire_length_um,268135
 sas_rx,bench_bank_frame_cycles,66
 sas_rx,bench_frame_cycles,109.58
 sas_rx,bench_grant_latency_cycles,2

@@ -172,3 +172,22 @@ proc repair_routed {out setup_margin hold_margin {slew_margin 0}} {
   set ::eco_route 1
   puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $inst_count}] cells added, nets to route in the next session"
 }
+
+# Nets that the router's marker report names, power and ground left out
+proc marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    # The report writes a net's name as the database holds it, escapes and all
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "marker_nets: $report names net $name, which the database does not hold"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return [lsort -unique $nets]
+}
+

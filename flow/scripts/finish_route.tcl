@@ -43,36 +43,3 @@ if {$eco_route} {
   puts "ECO route: [detailed_route_num_drvs] router markers (see $out/eco_drc.rpt)"
 }
 write_db $out/eco.odb
-
-# FILL
-# Plain fillers only: decaps placed after routing can break spacing to the wires. Each flavour
-# has its own, since a filler must match the implant of the cells beside it.
-set fill_cells {}
-foreach vt $vt_flavours {
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_cells
-check_placement
-global_connect
-check_supply_pins
-
-# DATABASE, DEF AND NETLIST
-write_db $out/final.odb
-write_def $out/final.def
-set physical_only {}
-foreach master [concat $fill_cells $tap_master] {
-  lappend physical_only $master
-}
-write_verilog -remove_cells $physical_only $out/final.v
-
-# TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/final.spef
-}
-report_checks -path_delay max -scenes SS -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout capacitance slew} > $out/final_paths.rpt
-report_checks -path_delay min -scenes FF -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout capacitance slew} >> $out/final_paths.rpt
-report_stage $out/final_report.txt
-report_corners $out/final_report.txt

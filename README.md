@@ -129,7 +129,7 @@ floorplan check on its bad case. It ends with a line `ci: N passed, N failed`.
 | `make cts-LEVEL` | clock tree, port budgets against it, repair at both corners |
 | `make groute-LEVEL` | global route and repair on its parasitics |
 | `make route-LEVEL` | detailed route and extraction |
-| `make finish-LEVEL` | repairs on the extracted wires, then in a second session the route of the whole block, fill, database, DEF, netlist, SPEF, GDS and picture |
+| `make finish-LEVEL` | repairs on the extracted wires; in a second session the route of the whole block; in a third the level's wire fixes (`flow/LEVEL/route_fix.tcl`), fill, database, DEF, netlist, SPEF, GDS and picture |
 | `make abstract-LEVEL` | a level's LEF (whole, and as the top's routing view without its M5 obstruction) and its Liberty views from the routed database, one corner a session |
 | `make early-views-LEVEL` | a partition's LEF and Liberty views from its clock-tree database, into the same files, so that a top can start early (its stages then run with `VIEWS_sas_rx=`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
