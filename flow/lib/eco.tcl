@@ -191,3 +191,22 @@ proc marker_nets {report} {
   return [lsort -unique $nets]
 }
 
+# A finish session's design: the given database, the partitions' views at both corners, the
+# route stage's parasitics and the functional SDC. The parasitics are read ahead of the SDC, since
+# the port budgets take as their reference the register nearest the mean clock arrival, chosen
+# when the SDC is read. Read on wires without parasitics, the bank's reference stood 23 ps later
+# at FF than the one sign-off takes, and a scan input's hold read +15.0 ps where sign-off read
+# -7.8 ps.
+proc read_finish_design {out database} {
+  global partitions design rc_script min_route_layer max_route_layer min_clock_route_layer dont_use_cells
+  read_db $out/$database
+  read_corner_views {SS FF} $partitions
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/route.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/$design.func.sdc
+  uplevel #0 [list source $rc_script]
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
+  set_dont_use $dont_use_cells
+}

@@ -8,16 +8,7 @@ set_thread_count 6
 
 # DESIGN
 # The database after the ECO's route (flow/scripts/finish_route.tcl).
-read_db $out/eco.odb
-read_corner_views {SS FF} $partitions
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/route.spef
-}
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
-source $rc_script
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
-set_dont_use $dont_use_cells
+read_finish_design $out eco.odb
 
 # WIRE FIXES
 # A level may redraw the wires of nets that the route left under markers, on the routed

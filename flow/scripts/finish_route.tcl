@@ -8,16 +8,7 @@ set_thread_count 6
 
 # DESIGN
 # The database after the level's repairs (flow/scripts/finish.tcl), with their nets unrouted.
-read_db $out/eco_placed.odb
-read_corner_views {SS FF} $partitions
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/route.spef
-}
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
-source $rc_script
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
-set_dont_use $dont_use_cells
+read_finish_design $out eco_placed.odb
 
 # ECO ROUTE
 set channel [open $out/eco_route.txt]
