@@ -252,6 +252,28 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 3
      - 24,895
      - 4,029
+   * - route-7
+     - de29833
+     - lane_ingress
+     - route-6's ECO route, its last net redrawn (finish's third session), sign-off (SIGNOFF PASS)
+     - +11.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 24,895
+     - 4,029
+   * - route-7
+     - 2d6b227
+     - sas_rx
+     - global route on the partitions' final views (not detail-routed)
+     - -584.5
+     - -111,024
+     - -209.8
+     - 0
+     -
+     - 33,236
+     - 5,806
 
 Records:
 
@@ -266,6 +288,8 @@ Records:
   channel 3, its global route without overflow and its register tree's detour.
 - `route-6 <route6.rst>`_, the register files' edge strips and the ECO's scan enable (the bank
   signed off), the ingress's ECO, and trials of the top's pin band and AXI4-Lite registers.
+- `route-7 <route7.rst>`_, the ingress's last net redrawn on its routed database (the ingress
+  signed off), and trials of the top's west channel (banks mirrored, selectors in the channels).
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.

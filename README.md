@@ -12,18 +12,18 @@ the north edge for firmware. The block is a top level over two hardened partitio
 The design is **not signed off**. In run route-3 every level went to GDS and through a whole
 sign-off run: the bank ended OPEN on its router's last markers, the ingress OPEN on one hold
 miss, 22 slew misses and router markers, and the top FAIL on 13 checks of its first routed
-layout. Runs route-4 to route-6 build the levels again at the outlines of the locked die-area
-goals. In route-6 `ctx_bank` is **SIGNOFF PASS** (setup +133.8 ps at SS, hold +5.4 ps at FF,
-no router or drc marker, IR drop 0.65%), once its register files' edge strips were closed from
-where their straps end and the ECO's slew repair reached the scan enable's tree. `lane_ingress`
-is OPEN (setup +11.5 ps, hold +5.8 ps, IR drop 0.42%, drc and electrical pass) on one net alone: a short of one lane buffer's write-data net to VDD at its pin edge, the router's 3 last markers. The top was not built again in route-6: trials at placement and global route
-show that facing the ingress's lane pins to the banks' input band empties the west channel
-(first-route overflow there 805 to 58), and that the top's clock balance follows the AXI4-Lite
-registers' placement, whose fix moved the event counters into the east region, which overflowed
-(`runs/route6.rst`). The misses of every level stand in `signoff/pending` with their figures (see
-Status and `runs/`).
+layout. Runs route-4 to route-7 build the levels again at the outlines of the locked die-area
+goals. Both partitions are now **SIGNOFF PASS**: `ctx_bank` in route-6 (setup +133.8 ps at SS,
+hold +5.4 ps at FF, IR drop 0.65%), once its register files' edge strips were closed from where
+their straps end and the ECO's slew repair reached the scan enable's tree; `lane_ingress` in
+route-7 (setup +11.5 ps, hold +5.8 ps, IR drop 0.42%), once its last net, a lane buffer's write
+data driven from the far side of the memory, was redrawn outside the memory's edge on the routed
+database. The top has not been built on the partitions' final views: trials at placement and
+global route in route-6 and route-7 show the west channel's vertical demand and the tree's
+balance as its open causes (`runs/route6.rst`, `runs/route7.rst`). The misses stand in
+`signoff/pending` with their figures (see Status and `runs/`).
 
-![Routed top level, ingress at the west end and the four banks east of it](runs/sas_rx_route.png)
+![Routed top level of run route-3, ingress at the west end and the four banks east of it](runs/sas_rx_route.png)
 
 ## Targets and results
 
@@ -33,16 +33,16 @@ Status and `runs/`).
 | data frames, every frame on one bank | 66 cycles a frame at most | 66.00 cycles | bench `test=one_bank` |
 | lane buffer read to staging write | 6 cycles at most | 4 cycles in the bench; 4 register stages in flat timing, worst setup -1449.8 ps at SS on the stage from the crossbar into the banks | LATENCY register, every bench run; runs/flat.rst |
 | request to grant at a lane | 4 cycles at most | 4 cycles in the bench (2 with no context request waiting); 2 register stages in flat timing, worst setup +246.6 ps at SS | as above |
-| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +133.8 ps, lane_ingress +11.5 ps (route-6); sas_rx -993.0 ps (route-3); sas_rx -572.5 ps at global route (route-5, flow's report) | sign-off, runs route-6, route-5 and route-3 |
-| hold at FF | no negative slack | ctx_bank +5.4 ps, lane_ingress +5.8 ps (route-6); sas_rx -172.8 ps (route-3); sas_rx -200.0 ps at global route (route-5, flow's report) | sign-off, runs route-6, route-5 and route-3 |
+| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +133.8 ps (route-6), lane_ingress +11.5 ps (route-7); sas_rx -993.0 ps (route-3); sas_rx -572.5 ps at global route (route-5, flow's report) | sign-off, runs route-7, route-6, route-5 and route-3 |
+| hold at FF | no negative slack | ctx_bank +5.4 ps (route-6), lane_ingress +5.8 ps (route-7); sas_rx -172.8 ps (route-3); sas_rx -200.0 ps at global route (route-5, flow's report) | sign-off, runs route-7, route-6, route-5 and route-3 |
 | size | about 110,000 placed cells, 32 macros | 126,178 placed cells with taps after the tree and repair, 32 macros | route reports, run route-3 |
 | SLVT share | 25% of cells a level at most | ctx_bank 0.02%, lane_ingress 0.08% (route-6), sas_rx 0.22% (route-3; fill cells of every flavour left out) | check_layout, runs route-6 and route-3 |
 | utilization after routing | ingress 54%, bank 52% | bank 50.51%, ingress 49.45% at the new outlines (route-6); fill cells left out | check_layout, run route-6 |
 | outline | about 4.5:1; ingress at most 13,400 um2, bank 15,600, top 97,000 | top 667.494 x 145.260 um, 4.6:1, 96,960 um2; ingress 99.846 x 134.190 um (13,398 um2), bank 116.208 x 134.190 um (15,594 um2) from run route-4 | floorplan |
-| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65%, lane_ingress 0.42% (route-6, worse rail); sas_rx 17.7% (VDD), on a layout whose router shorts join VDD to VSS (route-3) | sign-off, runs route-6 and route-3 |
+| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65% (route-6), lane_ingress 0.42% (route-7), worse rail; sas_rx 17.7% (VDD), on a layout whose router shorts join VDD to VSS (route-3) | sign-off, runs route-7, route-6 and route-3 |
 | reserved M7 tracks | no top route on them | 0 of 45,729 top M7 shapes and V6 or V7 cuts touch a reserved track, read from route-3's routed DEF | check_layout, run route-3 |
 | coverage | 90% of lines and branches | ctx_bank and lane_ingress 100%, sas_rx 99.8% of lines and branches | CI |
-| sign-off | SIGNOFF PASS at every level | ctx_bank route-6: SIGNOFF PASS (28 passed); lane_ingress route-6: OPEN on routing and lvs (one net's short to VDD), 26 passed; sas_rx FAIL (route-3), not built in route-6 | runs/route6.rst, runs/signoff.rst |
+| sign-off | SIGNOFF PASS at every level | ctx_bank route-6: SIGNOFF PASS (28 passed); lane_ingress route-7: SIGNOFF PASS (28 passed); sas_rx FAIL (route-3), not built since route-5 | runs/route7.rst, runs/route6.rst, runs/signoff.rst |
 
 The bench figures rest on the RTL with the platform's typical-only memory models and are cycle
 counts, so they do not depend on the corner. Slack figures that touch a memory are estimates,
@@ -82,17 +82,24 @@ Own checks on the layouts of run route-3:
 
 Own checks of run route-6: on the bank's final layout (commit f1d4c9c) the layout targets
 (utilization 50.51%, SLVT 0.02%, register skew 56.7 ps at SS against 80), scan shift (3,995
-flops) and the four-state reset pass; on the ingress's (same commit) the layout targets (utilization 49.45%, SLVT 0.08%, register skew 71.1 ps), scan shift (5,787 flops) and the four-state reset pass. No top of route-6 was built.
+flops) and the four-state reset pass; on the ingress's (same commit) the layout targets (utilization 49.45%, SLVT 0.08%, register skew 71.1 ps), scan shift (5,787 flops) and the four-state reset pass. No top of route-6 was built. On route-7's ingress (its last net redrawn, commit de29833) the layout targets (utilization 49.45%, register skew 71.1 ps), scan shift (5,787 flops) and the four-state reset pass again.
 
 Open:
 - Every item of `signoff/pending`.
-- The ingress: one net, `g_lane[2].u_lane.buffer_write_data[125]`, whose wire the router left shorted to VDD and to the lane-2 upper buffer at (21.0, 103.6) um, three um below its pin on the buffer's west edge (route-5's shorts were on the same net); a reroute of that net alone on the routed database was tried and stopped (`runs/route6.rst`).
-- The top: the west channel's vertical demand (the ingress's lane pins at y 76 to 138 um, the
-  banks' input pins at y 16 to 51 um; a trial facing them takes the channel's first-route
-  overflow from 805 to 58, not yet in the flow), the tree's balance (one late gate, the
-  AXI4-Lite slave's, sets every tap's delay; holding its registers together moved the event
-  counters into the east region, which overflowed), then the top's build on the partitions'
-  final views, its detailed route, finish and sign-off (`runs/route6.rst`).
+- The ingress's wire fix (`flow/lane_ingress/route_fix.tcl`) is drawn for the routed database
+  of this flow: any change that moves its route makes the fix stop, by design, and its cause
+  stays in the placement, which leaves 85 memory inputs driven from the far side of their lane
+  buffer (the router reached 84 of them cleanly). Drivers held to their memory's pin side at
+  placement would remove the cause; not yet run, since the ingress's flow does not fit a session.
+- The top: built on both partitions' final views to global route in route-7 (0 overflow after
+  repair, setup -584.5 ps and hold -209.8 ps on the global routes, register skew 346.9 ps), not
+  yet detail-routed. Its open causes: the west channel's vertical demand (the ingress's lane pins
+  at y 76 to 138 um, the banks' input pins at y 16 to 51 um; route-6's trial facing them took the
+  channel's first-route overflow from 805 to 58, not yet in the flow; route-7's trials at the top
+  alone, banks mirrored or selectors in the channels, made it worse) and the tree's balance, whose
+  one target for every region is set by the latest gate, so that a gate whose registers placement
+  splits across regions delays every tap (route-6 and route-7 trials). Then the top's detailed
+  route, finish and sign-off (`runs/route6.rst`, `runs/route7.rst`).
 - Flat timing, the bus measurement and the hand-off read-back on a routed top.
 - Run time: the ingress's route stage (3 h 46 min in route-5) and its whole-block ECO route
   (4 h 11 min in route-6) do not fit one session together, so an empty-build `make signoff`
