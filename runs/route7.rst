@@ -1,8 +1,9 @@
 Seventh routed pass
 ===================
 
-Run route-7 closes the ingress's last net by a wire fix on its routed database, and tries two
-floorplan changes for the top's west channel at placement and global route. OpenROAD stages run
+Run route-7 closes the ingress's last net by a wire fix on its routed database, builds the top on
+both partitions' final views to global route, and tries three placement changes for the top's
+west channel at the tree and the first global route. OpenROAD stages run
 on 4 threads, finish sessions on 6. Figures from the flow's stage reports time both corners in
 one session; sign-off's figures time one corner at a time.
 
@@ -36,8 +37,9 @@ Three attempts, each on the routed database:
 - Route-7: the driver moved to the pin's side (to x 18.90 um, legalized alone), its two nets'
   wires removed and the block routed incrementally, 6 threads, up to 20 passes: the first pass
   took 32 minutes and left 897 markers, the second 868, and the third stood at 868 when it was
-  stopped after 1 h 31 min. The router's first pass walks the whole block and finds markers among
-  wires that sign-off passes; it does not converge inside a session on this block.
+  stopped after 1 h 31 min. The router's first pass walks the whole block, and found 897 markers on
+  a block whose whole-block route had left three; where they lay was not read. It does not
+  converge inside a session on this block.
 - Route-7, adopted: the net's west end redrawn on the routed database
   (``flow/lane_ingress/route_fix.tcl``, in the finish stage's new third session
   ``flow/scripts/finish_final.tcl``, after the ECO's route and before fill). The M4 wire north of
@@ -67,7 +69,7 @@ the short removed after a run of routing, lvs and drc alone found all three pass
 
 Setup +11.5 ps at SS and hold +5.8 ps at FF (both modes, three corners, 36 items), register skew
 71.1 ps, port skew 42.6 ps, clock slew 35.8 ps, IR drop 0.42% on VDD and 0.39% on VSS against 1%,
-routing (no open, no short), lvs and drc pass, 23 minutes on 6 cores. The two rows were removed
+routing (no open, no short), lvs and drc pass, about 18 minutes on 6 cores. The two rows were removed
 from ``signoff/pending``.
 
 Own checks on this layout pass: layout targets (utilization 49.45% against 54%, SLVT 0.08%,

@@ -6,7 +6,7 @@
 # the net over the memory on M5 at x 21.084 um and dropped to M4 3.4 um below the pin, inside the
 # memory's edge. The other 127 write-data bits are driven from the pin side. Rerouting the net by
 # the router on the routed block did not converge: its first pass walked the whole block and left
-# 897 markers, its second 868 (run route-6, 1 h 31 min, stopped).
+# 897 markers, its second 868 (run route-7, 1 h 31 min, stopped).
 # The fix redraws the net's west end: the M4 wire north of the memory (y 122.556 um) runs on west
 # to the free M5 track at x 20.652 um, 0.246 um outside the memory's edge and three tracks from
 # the nearest M5 wire on either side, which takes it down to the pin's own M4 track
