@@ -376,6 +376,14 @@ event pulses, and the read data register on ``axil_clk`` samples them through
 ordinary synchronous paths. A counter on ``axil_clk`` would miss every pulse
 that falls between its edges.
 
+A read registers its word address at the ``axil_clk`` edge that accepts it,
+takes the read data at the next edge, and shows ``s_axil_rvalid`` from the
+edge after that. The read data register then samples the counters through
+paths of the register map alone; taken at the accepting edge, as first built,
+the read address's 900 ps budget, the read multiplexer and the counters'
+increment shared one ``axil_clk`` cycle, which the top's global routes missed
+by 372 to 497 ps (run records route-8 and route-9).
+
 
 Partition interfaces
 --------------------
@@ -740,7 +748,10 @@ placement and the partitions' from run route-3's final netlists:
      - 2,570
 
 That is 6,861 top flip-flops and 28,628 in all. The longest chain, 2,570
-flip-flops, shifts in 12.9 us at 200 MHz.
+flip-flops, shifts in 12.9 us at 200 MHz. The registered read address of the
+AXI4-Lite slave (run route-9) adds seven top flip-flops (its six address bits
+and the pending read), 6,868 in all, which placement stitches into the twelve
+chains; the table above was not counted again.
 
 
 Floorplan

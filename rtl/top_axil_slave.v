@@ -23,7 +23,7 @@ module top_axil_slave (
   output reg  [5:0]  write_word,      // s_axil_awaddr[7:2]
   output reg  [3:0]  write_data,      // s_axil_wdata[3:0]
   output reg         write_strobe,    // s_axil_wstrb[0]
-  output wire [5:0]  read_word,       // s_axil_araddr[7:2]
+  output reg  [5:0]  read_word,       // s_axil_araddr[7:2], held from the accepting edge
   input  wire [31:0] read_data
 );
 
@@ -75,24 +75,33 @@ module top_axil_slave (
 
   // READ
 
-  // Read data is taken at the edge that accepts the address
-  wire read_accept = s_axil_arvalid & s_axil_arready;
-  wire read_valid_next = read_accept | (s_axil_rvalid & ~s_axil_rready);
+  // The read address is registered at the edge that accepts it, and the read
+  // data is taken at the next axil_clk edge, from that register. Taking the
+  // data at the accepting edge put the input's 900 ps budget, the register
+  // map's read multiplexer and the counters' increment into one axil_clk
+  // cycle; on the top's global routes that path missed by 372 to 497 ps
+  // (run records route-8 and route-9).
+  reg read_pending;
 
-  assign read_word = s_axil_araddr[7:2];
+  wire read_accept = s_axil_arvalid & s_axil_arready;
+  wire read_valid_next = read_pending | (s_axil_rvalid & ~s_axil_rready);
 
   always @(posedge axil_clk) begin
     if (!s_axil_aresetn) begin
       s_axil_arready <= 1'b0;
+      read_pending <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      s_axil_arready <= ~read_valid_next;
+      s_axil_arready <= ~(read_accept | read_valid_next);
+      read_pending <= read_accept;
       s_axil_rvalid <= read_valid_next;
     end
   end
 
   always @(posedge axil_clk) begin
     if (read_accept)
+      read_word <= s_axil_araddr[7:2];
+    if (read_pending)
       s_axil_rdata <= read_data;
   end
 

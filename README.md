@@ -143,6 +143,16 @@ Route-3's figures are check_layout's with fill cells of every flavour left out; 
 route stage's reports. Run route-3 made no RTL change either, nor did route-4: the top's misses
 are in its placement, clock tree and repair (Status).
 
+Run route-9 made the first change after the freeze, at the top only: the AXI4-Lite slave
+(`rtl/top_axil_slave.v`) registers the read word address at the edge that accepts it and takes
+the read data at the next `axil_clk` edge, so `s_axil_rvalid` comes one `axil_clk` cycle later.
+Its reason is the top's worst path in route-8's and route-9's global routes (the read address's
+900 ps input budget, the register map's read multiplexer and the counters' increment in one
+`axil_clk` cycle: -371.8 to -496.6 ps; `runs/route8.rst`, `runs/route9.rst`). It adds seven
+flip-flops (6,868 at the top). The bench, coverage and mutant checks pass on it (`signoff run
+signoff/sas_rx.toml --only lock,design,bench,coverage,mutants`); the bench takes each read's
+sample cycle from its `s_axil_rvalid`, so its register checks hold at the new latency.
+
 ## Running it
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs, at every
