@@ -319,6 +319,40 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 31,958
      - 5,657
 
+   * - route-9
+     - 97e8ecb
+     - lane_ingress
+     - finish, sign-off on this machine (SIGNOFF PASS, same figures as route-7)
+     - +11.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 
+     - 4,029
+   * - route-9
+     - 97e8ecb
+     - sas_rx
+     - global route on both partitions' final views, committed flow (route-7's figures)
+     - -584.5
+     - -111,024
+     - -209.8
+     - 0
+     - 
+     - 33,236
+     - 5,806
+   * - route-9
+     - cab5124
+     - sas_rx
+     - global route on final views, AXI4-Lite read address registered
+     - -709.9
+     - -183,454
+     - -797.8
+     - 0
+     - 
+     - 33,507
+     - 5,845
+
 Records:
 
 - `place-1 and place-2 <place.rst>`_, the first placements and the top's reset and port fixes.
@@ -336,6 +370,8 @@ Records:
   signed off), and trials of the top's west channel (banks mirrored, selectors in the channels).
 - `route-8 <route8.rst>`_, every level rebuilt on a new machine (the bank signed off again), and
   trials of the top's tree balance with and without the ingress's pin band.
+- `route-9 <route9.rst>`_, the ingress finished and signed off on this machine, the top on final
+  views, flops held in gaps of the strip, and the AXI4-Lite read address registered.
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.

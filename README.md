@@ -24,8 +24,15 @@ balance as its open causes (`runs/route6.rst`, `runs/route7.rst`). Run route-8 s
 machine with an empty build: the bank was rebuilt and signed off again with the same figures; the
 ingress was rebuilt through its route stage (its reports equal route-7's) and its finish was still
 running when the run stopped; four top trials to global route found the tree's balance fault and
-moved the top's congestion from the west channel to the east region (`runs/route8.rst`). The
-misses stand in `signoff/pending` with their figures (see Status and `runs/`).
+moved the top's congestion from the west channel to the east region (`runs/route8.rst`). Run
+route-9, on the same machine, finished the ingress and signed it off again with route-7's
+figures, so both partitions are SIGNOFF PASS on this machine from the committed files; it built
+the top on their final views to global route (route-7's figures again), tried holding the
+selectors' and the registers' flops in chosen gaps of the strip (worse, as route-6's and
+route-7's similar trials), and registered the AXI4-Lite read address, the first RTL change since
+the freeze, to take the top's worst path of the first global route out of one cycle
+(`runs/route9.rst`). The misses stand in `signoff/pending` with their figures (see Status and
+`runs/`).
 
 ![Routed top level of run route-3, ingress at the west end and the four banks east of it](runs/sas_rx_route.png)
 
@@ -46,7 +53,7 @@ misses stand in `signoff/pending` with their figures (see Status and `runs/`).
 | static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65% (route-6), lane_ingress 0.42% (route-7), worse rail; sas_rx 17.7% (VDD), on a layout whose router shorts join VDD to VSS (route-3) | sign-off, runs route-7, route-6 and route-3 |
 | reserved M7 tracks | no top route on them | 0 of 45,729 top M7 shapes and V6 or V7 cuts touch a reserved track, read from route-3's routed DEF | check_layout, run route-3 |
 | coverage | 90% of lines and branches | ctx_bank and lane_ingress 100%, sas_rx 99.8% of lines and branches | CI |
-| sign-off | SIGNOFF PASS at every level | ctx_bank route-6: SIGNOFF PASS (28 passed; again in route-8 on a new machine, same figures); lane_ingress route-7: SIGNOFF PASS (28 passed); sas_rx FAIL (route-3), not built since route-5 | runs/route7.rst, runs/route6.rst, runs/signoff.rst |
+| sign-off | SIGNOFF PASS at every level | ctx_bank route-6: SIGNOFF PASS (28 passed; again in route-8 on a new machine, same figures); lane_ingress route-7: SIGNOFF PASS (28 passed; again in route-9 on this machine, same figures); sas_rx FAIL (route-3), not built since route-5 | runs/route7.rst, runs/route6.rst, runs/signoff.rst |
 
 The bench figures rest on the RTL with the platform's typical-only memory models and are cycle
 counts, so they do not depend on the corner. Slack figures that touch a memory are estimates,
@@ -86,7 +93,7 @@ Own checks on the layouts of run route-3:
 
 Own checks of run route-6: on the bank's final layout (commit f1d4c9c) the layout targets
 (utilization 50.51%, SLVT 0.02%, register skew 56.7 ps at SS against 80), scan shift (3,995
-flops) and the four-state reset pass; on the ingress's (same commit) the layout targets (utilization 49.45%, SLVT 0.08%, register skew 71.1 ps), scan shift (5,787 flops) and the four-state reset pass. No top of route-6 was built. On route-7's ingress (its last net redrawn, commit de29833) the layout targets (utilization 49.45%, register skew 71.1 ps), scan shift (5,787 flops) and the four-state reset pass again.
+flops) and the four-state reset pass; on the ingress's (same commit) the layout targets (utilization 49.45%, SLVT 0.08%, register skew 71.1 ps), scan shift (5,787 flops) and the four-state reset pass. No top of route-6 was built. On route-7's ingress (its last net redrawn, commit de29833) the layout targets (utilization 49.45%, register skew 71.1 ps), scan shift (5,787 flops) and the four-state reset pass again. On route-9's ingress, rebuilt on this machine from the same files, the layout targets (utilization 49.45%, SLVT 0.08%, register skew 71.1 ps at SS), scan shift (5,787 flops) and the four-state reset pass again.
 
 Open:
 - Every item of `signoff/pending`.
@@ -121,11 +128,15 @@ Open:
   machine) and its whole-block ECO route (4 h 11 min in route-6) do not fit one session together,
   so an empty-build `make signoff` cannot end inside one; the ingress's routing time is to be
   brought down. In route-8 the machine was replaced and the ingress's finish could not end before
-  the run stopped, so its sign-off on this machine is still to come.
+  the run stopped; route-9 ran it again on the same machine (whole-block ECO route 2 h 10 min on
+  6 threads) and signed the ingress off.
 - The AXI4-Lite read path at the top: on trial 1's global routes its worst path reads -496.6 ps
   with one corner loaded as with two: the read address crosses the strip to a read multiplexer
   and read data registers that placement spreads into the channels (`runs/route8.rst`); route-4's
-  reading of such paths as a two-corner display effect does not hold for this one.
+  reading of such paths as a two-corner display effect does not hold for this one. Route-9
+  registers the read address (RTL freeze, below); the first global route's worst path is then
+  the counters' read into the read data register (-325.9 ps, a 1 ns clk to axil_clk path through
+  the counters' read multiplexer and 28-bit increment), which is the next item there.
 
 ## RTL freeze
 
