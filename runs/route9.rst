@@ -146,8 +146,8 @@ where the pin band draws the counters and the read logic, holds the worst paths.
 stays out of the flow.
 
 Trial 8's tree database was given the same clock-first route with repair; its first incremental
-route of the signal nets had run for over 90 minutes on one thread (route-8's took about 25) and
-had not ended at the time of writing, so trial 8 has no clock-first figures.
+route of the signal nets ran for over 2 hours on one thread (route-8's took about 25 minutes) and
+had not ended when the run stopped, so trial 8 has no clock-first figures.
 
 Top on both partitions' final views
 -----------------------------------
@@ -219,7 +219,36 @@ committed RTL's tree the worst path of all was -59.3 ps, so this one was no wors
 was not read. The rest moved with the placement, which
 changed everywhere with seven more flops (the tree's target and the west channel's first-route
 overflow rose), and after the stage's second route the clocks' detours again decide the figures.
-Whether the change helps the top as a whole is therefore judged on the clock-first route below.
+Whether the change helps the top as a whole is therefore judged on the clock-first route.
+
+Both tree databases on the final views were given route-8's clock-first global route with the
+stage's repair (``clock_first_repair.tcl``). The committed RTL's tree was built again for it in a
+scratch tree from commit 97e8ecb with the same views: its placement and tree reports equal the
+build above to the digit. Flow's report (both corners in one session), and the failing endpoints
+read with the slow corner alone (``failing_paths.tcl``, ``path_classes.py``)::
+
+   clock nets first, with repair        committed RTL          read address registered
+   setup at SS, worst                   -396.9 ps              -442.8 ps
+   setup TNS at SS                      -44,796 ps             -90,659 ps
+   setup failing endpoints              362 (320 read alone)   722 (732 read alone)
+   hold at FF                           -93.1 ps, 51 eps       -181.4 ps, 80 eps
+   register skew SS / FF                122.6 / 85.1 ps        91.4 / 83.3 ps
+
+   worst classes, committed RTL:        AXI4-Lite read address to read data (32 endpoints,
+                                        -396.9 ps), arbiter credit to lane_wait (-348.4),
+                                        lane valid to selector bank_data (173, -345.2)
+   worst classes, address registered:   lane valid to selector bank_data (112, -442.8), merger
+                                        burst count to m_axi_awaddr (34, -422.5), counter high
+                                        to high (26, -385.0), bank events to counters (-355.4)
+
+This is the best top at global route so far (committed RTL, final views, clocks routed first:
+-396.9 ps, 362 failing endpoints, hold at 51 endpoints). With the read address registered the
+read class is gone, but the placement that seven more flops gave is worse elsewhere: the counters'
+own 28-bit increment (high to high, one register to the next) misses by 385 ps, which points to
+the counters' flops standing far apart (not measured), and the merger's address path and the
+lane valid's got worse. The change stays, since it removes a path that every placement tried in
+route-8 and route-9 missed by 372 to 497 ps; the counters' placement is the next item, with the
+lane valid's path through the west channel.
 
 Still open from this run
 ------------------------

@@ -136,7 +136,11 @@ Open:
   reading of such paths as a two-corner display effect does not hold for this one. Route-9
   registers the read address (RTL freeze, below); the first global route's worst path is then
   the counters' read into the read data register (-325.9 ps, a 1 ns clk to axil_clk path through
-  the counters' read multiplexer and 28-bit increment), which is the next item there.
+  the counters' read multiplexer and 28-bit increment), which is the next item there. With the
+  clock nets routed first and the stage's repair on the final views, the committed RTL gives the
+  best top so far (-396.9 ps, 362 failing endpoints, hold at 51 endpoints, the read address the
+  worst class) and the registered address -442.8 ps at 722 endpoints, its placement worse
+  elsewhere (the counters' own increment, the merger's address, the lane valid).
 
 ## RTL freeze
 
