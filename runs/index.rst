@@ -353,6 +353,29 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 33,507
      - 5,845
 
+   * - route-9
+     - 97e8ecb + script
+     - sas_rx
+     - global route on final views, clock nets first with repair (runs/route8_scripts/clock_first_repair.tcl)
+     - -396.9
+     - -44,796
+     - -93.1
+     - not reported
+     - 
+     - 
+     - 
+   * - route-9
+     - cab5124 + script
+     - sas_rx
+     - as above, AXI4-Lite read address registered
+     - -442.8
+     - -90,659
+     - -181.4
+     - not reported
+     - 
+     - 
+     - 
+
 Records:
 
 - `place-1 and place-2 <place.rst>`_, the first placements and the top's reset and port fixes.
