@@ -33,7 +33,8 @@ um2, 5,787 timed flops in 26,182 endpoints) are route-7's: ``runs/signoff.csv`` 
 ingress's own checks pass on it: ``check-scan-lane_ingress`` (5,787 flops in four chains),
 ``check-reset-lane_ingress`` (0 unknown after 200 cycles) and ``check-layout-lane_ingress``
 (register skew 71.1 ps at SS against 80). Both partitions are now SIGNOFF PASS on this machine,
-from the committed files.
+from the committed files. The finish's layout picture (``build/lane_ingress/final.png``) is
+byte for byte the committed ``runs/lane_ingress_route.png`` of route-7.
 
 Top: flops held in their gaps
 -----------------------------
