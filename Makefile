@@ -40,7 +40,7 @@ endef
 define run_openroad
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
-	LEVEL=$(2) BUILD_DIR=$(BUILD)/$(2) $(3) $(OPENROAD) flow/scripts/$(1).tcl > $(BUILD)/$(2)/$(1)$(4).log 2>&1 \
+	LEVEL=$(2) BUILD_DIR=$(BUILD)/$(2) $(3) $(OPENROAD) $(or $(5),flow/scripts/$(1).tcl) > $(BUILD)/$(2)/$(1)$(4).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(2)/$(1)$(4).log; exit 1; }; \
 	echo "$(1)$(4) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(2)/times.txt
 	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(BUILD)/$(2)/$(1)$(4).log; then \
@@ -81,11 +81,16 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash
 	$(call run_openroad,cts,$*)
 
 # GLOBAL ROUTE AND REPAIR ON ITS WIRES
+# A level may name a stage script of its own: the top routes its clock nets before its signal
+# nets (the reason is in its script).
+GROUTE_SCRIPT_sas_rx := flow/sas_rx/groute_stage.tcl
+groute_script = $(or $(GROUTE_SCRIPT_$(1)),flow/scripts/groute.tcl)
+
 $(BUILD)/%/groute.hash: $(BUILD)/%/cts.odb FORCE
-	$(call update_hash,$(BUILD)/$*/cts.odb $(VIEWS_$*) flow/scripts/groute.tcl $(FLOW_LIB_ROUTE) flow/$*/setup.tcl constraints/$*.func.sdc)
+	$(call update_hash,$(BUILD)/$*/cts.odb $(VIEWS_$*) $(call groute_script,$*) $(FLOW_LIB_ROUTE) flow/$*/setup.tcl constraints/$*.func.sdc)
 
 $(BUILD)/%/groute.odb: $(BUILD)/%/groute.hash
-	$(call run_openroad,groute,$*)
+	$(call run_openroad,groute,$*,,,$(call groute_script,$*))
 
 # DETAILED ROUTE
 $(BUILD)/%/route.hash: $(BUILD)/%/groute.odb FORCE
