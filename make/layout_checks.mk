@@ -59,7 +59,7 @@ check-layout-case:
 	@grep -E '^FAIL  [1-9][0-9]* of [0-9]+ supply shapes on M7 and its V6 and V7 cuts touch a reserved M7 track.*VSS M7 wire' $(LAYOUT_DIR)/case/reserved_track.log \
 	  || { echo "check_layout passed the VSS strap of the reserved_track case"; exit 1; }
 	$(call layout_case,bus_overload,sas_rx,$(LAYOUT_CASE_TOP_ODB),bus,u_bank3 +M6 demand )
-	$(call layout_case,pin_band,sas_rx,$(LAYOUT_CASE_TOP_ODB),band,[1-9][0-9]* of [0-9]+ top signal shapes below M6 inside a partition lie away from its pin band)
+	$(call layout_case,pin_band,sas_rx,$(LAYOUT_CASE_TOP_ODB),band,[1-9][0-9]* of [0-9]+ top signal shapes below M6 inside a partition lie away from the pin band of their own net)
 	@grep -E '^INFO  away from the pin band: pin_band_case in u_bank1, ' $(LAYOUT_DIR)/case/pin_band.log \
 	  || { echo "check_layout did not name the wire of the pin_band case"; exit 1; }
 	$(call layout_case,channel_fill,sas_rx,$(LAYOUT_CASE_TOP_ODB),regions,channel 2: standard cells )

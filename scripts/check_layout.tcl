@@ -195,7 +195,8 @@ if {$design eq "sas_rx" && [llength $wire_checks]} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set pin [$iterm getBBox]
-      puts $channel "pin $name [[$iterm getMTerm] getName] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
+      set pin_net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+      puts $channel "pin $name [[$iterm getMTerm] getName] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax] $pin_net"
     }
   }
 

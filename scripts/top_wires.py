@@ -522,7 +522,9 @@ def read_frame(path):
                 partitions[words[1]] = tuple(int(value) for value in words[2:6])
                 pins.setdefault(words[1], [])
             elif words[0] == "pin":
-                pins[words[1]].append((words[2], tuple(int(value) for value in words[3:7])))
+                if len(words) != 8:
+                    raise ReaderError("%s: pin line without its net: '%s'" % (path, line.strip()))
+                pins[words[1]].append((words[2], tuple(int(value) for value in words[3:7]), words[7]))
             elif words[0] == "plan_free":
                 plan_free = int(words[1])
             elif words[0] == "planned":
@@ -661,8 +663,11 @@ def check_bus(reader, collector, partitions, plan_free, planned):
 # PIN BAND
 # Below M6 the top may enter a partition only to reach its pins. The band is every signal pin of
 # the partition grown by PIN_BAND_UM and cut to the partition's box, so it covers the edges only
-# where they have pins. A shape counts by the part of it inside the partition, and a shape away
-# from the band is given the edge nearest its centre and its depth from that edge.
+# where they have pins. A shape counts by the part of it inside the partition, and it must lie in
+# the band of a pin of its own net: a top wire in another net's band stands beside that pin, over
+# the partition's own wiring there, which the routing view does not show (in run route-10 three
+# such wires were three shorts in sign-off's trace). A shape away from its band is given the edge
+# nearest its centre and its depth from that edge.
 def nearest_edge(inside, partition):
     cx = (inside[0] + inside[2]) / 2
     cy = (inside[1] + inside[3]) / 2
@@ -680,8 +685,10 @@ def check_band(reader, collector, partitions, pins, units):
     margin = reader.technology.dbu(PIN_BAND_UM)
     windows = {}
     for name, partition in partitions.items():
-        windows[name] = [clipped((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin), partition)
-                         for _, box in pins[name]]
+        windows[name] = {}
+        for _, box, net in pins[name]:
+            windows[name].setdefault(net, []).append(
+                clipped((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin), partition))
         if not windows[name]:
             result(False, "%s: no signal pin given, so its pin band is empty" % name)
     print("INFO  pin band: each partition's signal pins grown by %.1f um (%s)" % (
@@ -693,11 +700,14 @@ def check_band(reader, collector, partitions, pins, units):
     by_net = {}
     for net, layer, box, kind, name in collector.low_shapes:
         inside = clipped(box, partitions[name])
-        if covered(inside, windows[name]):
+        if covered(inside, windows[name].get(net, [])):
             continue
+        others = [pin_net for pin_net, boxes in windows[name].items()
+                  if pin_net != net and any(overlaps(inside, window) for window in boxes)]
         side, depth = nearest_edge(inside, partitions[name])
-        hits.append("%s %s %s in %s at (%s, %s)" % (
-            net, layer, kind, name, microns((inside[0] + inside[2]) / 2, units), microns((inside[1] + inside[3]) / 2, units)))
+        hits.append("%s %s %s in %s at (%s, %s)%s" % (
+            net, layer, kind, name, microns((inside[0] + inside[2]) / 2, units), microns((inside[1] + inside[3]) / 2, units),
+            " in the band of %s" % " ".join(sorted(others)) if others else ""))
         summary = by_partition.setdefault(name, {"nets": set(), "sides": {}, "depth": 0})
         summary["nets"].add(net)
         summary["sides"][side] = summary["sides"].get(side, 0) + 1
@@ -707,7 +717,7 @@ def check_band(reader, collector, partitions, pins, units):
         record["layers"].add(layer)
         record["sides"].add(side)
         record["depth"] = max(record["depth"], depth)
-    result(not hits, "%d of %d top signal shapes below M6 inside a partition lie away from its pin band %s" % (
+    result(not hits, "%d of %d top signal shapes below M6 inside a partition lie away from the pin band of their own net %s" % (
         len(hits), len(collector.low_shapes), examples(hits)))
     for name, summary in by_partition.items():
         print("INFO  %s: %d shapes of %d nets away from its pin band (%s), at most %s um inside" % (
