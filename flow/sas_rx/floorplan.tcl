@@ -46,14 +46,16 @@ foreach {low high} [list $core_bottom [expr {[$first_box yMin] / 1000.0}] [expr 
 # abstract stage), so on M5 the blockage covers each partition from edge to edge east and west,
 # where its pins are on M4. Along the rest of each edge the strip is blocked as well: in run
 # route-3 the router ran 1,432 wire pieces of 345 nets through strips where a partition has no
-# pins, over the partition's own wiring. Each opening is the pin's own width and 40 nm either
-# side, room for the pin's own wire at the layer's spacing but not for a second wire (24 nm wide,
-# 24 nm apart on M5). With 1 um either side, in run route-10, three top nets ran M5 up into such
-# openings on the partitions' south edges to reach M6, beside a partition's pin and over its own
-# wiring there, which the routing views do not show: sign-off traced three shorts between top
-# nets through the partitions' layouts.
+# pins, over the partition's own wiring. Each opening is the pin's own width and 80 nm either
+# side. On M4 and M5 a wire keeps 72 nm from wide metal, and the blockage counts as wide: 80 nm
+# gives the pin's own wire on the pin's track its spacing, and a second wire (24 nm wide, 24 nm
+# from the pin) would need 120 nm. With 1 um either side, in run route-10, three top nets ran M5
+# up into such openings on the partitions' south edges to reach M6, beside a partition's pin and
+# over its own wiring there, which the routing views do not show: sign-off traced three shorts
+# between top nets through the partitions' layouts. With 40 nm the detailed route stopped at
+# 782 spacing markers between pin wires and the blockage and did not converge.
 set edge 500
-set pin_margin 40
+set pin_margin 80
 foreach name [concat [instances_of lane_ingress] [instances_of ctx_bank]] {
   set inst [[ord::get_db_block] findInst $name]
   set box [$inst getBBox]
