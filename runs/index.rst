@@ -376,6 +376,40 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 
      - 
 
+   * - route-10
+     - dabd01a
+     - sas_rx
+     - global route, clock nets first in the flow (flow/sas_rx/groute_stage.tcl)
+     - -442.8
+     - -90,659
+     - -181.4
+     - 0 (GCell grid)
+     - 
+     - 33,906
+     - 5,935
+   * - route-10
+     - dabd01a
+     - sas_rx
+     - detailed route, finish, GDS, sign-off (SIGNOFF FAIL, runs/route10.rst)
+     - -436.9
+     - -108,700
+     - -17.4
+     - 0
+     - 0
+     - 33,906
+     - 5,768
+   * - route-10
+     - 7f27711, route-8's layout
+     - ctx_bank
+     - sign-off again, its report having predated the top's RTL change (SIGNOFF PASS)
+     - +133.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 
+     - 2,686
+
 Records:
 
 - `place-1 and place-2 <place.rst>`_, the first placements and the top's reset and port fixes.
@@ -395,6 +429,9 @@ Records:
   trials of the top's tree balance with and without the ingress's pin band.
 - `route-9 <route9.rst>`_, the ingress finished and signed off on this machine, the top on final
   views, flops held in gaps of the strip, and the AXI4-Lite read address registered.
+- `route-10 <route10.rst>`_, the top's clock-first global route in the flow, its first detailed
+  route on the final views (no marker), its sign-off and own checks, and the causes of its shorts,
+  scan_out drivers and IR drop.
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.

@@ -10,7 +10,7 @@ ctx_bank,excepted_endpoints,0
 ctx_bank,exceptions,2
 ctx_bank,hold_slack_ns,0.005368
 ctx_bank,period_ns,1
-ctx_bank,power_mw,41.538
+ctx_bank,power_mw,41.4051
 ctx_bank,setup_slack_ns,0.133833
 ctx_bank,synth_cells,15778
 ctx_bank,timed_endpoints,17668
@@ -26,7 +26,7 @@ lane_ingress,excepted_endpoints,0
 lane_ingress,exceptions,2
 lane_ingress,hold_slack_ns,0.005796
 lane_ingress,period_ns,1
-lane_ingress,power_mw,64.2062
+lane_ingress,power_mw,64.199
 lane_ingress,setup_slack_ns,0.011546
 lane_ingress,synth_cells,21479
 lane_ingress,timed_endpoints,26182
@@ -35,15 +35,15 @@ sas_rx,bench_bank_frame_cycles,66
 sas_rx,bench_frame_cycles,109.58
 sas_rx,bench_grant_latency_cycles,2
 sas_rx,bench_staging_latency_cycles,4
-sas_rx,cell_area_um2,5415.42
+sas_rx,cell_area_um2,5767.88
 sas_rx,core_area_um2,92643.8
 sas_rx,die_area_um2,96960.2
 sas_rx,excepted_endpoints,0
 sas_rx,exceptions,2
-sas_rx,hold_slack_ns,-0.172746
+sas_rx,hold_slack_ns,-0.017432
 sas_rx,period_ns,1
-sas_rx,power_mw,177.594
-sas_rx,setup_slack_ns,-0.993006
-sas_rx,synth_cells,21731
-sas_rx,timed_endpoints,30178
-sas_rx,wire_length_um,932494
+sas_rx,power_mw,245.174
+sas_rx,setup_slack_ns,-0.436916
+sas_rx,synth_cells,21730
+sas_rx,timed_endpoints,30208
+sas_rx,wire_length_um,1.0065e+06

@@ -9,32 +9,19 @@ drop duplicates and overruns, and write the payload at buffer base plus data off
 the north edge for firmware. The block is a top level over two hardened partitions, `lane_ingress`
 (once) and `ctx_bank` (four times), with 32 SRAM macros.
 
-The design is **not signed off**. In run route-3 every level went to GDS and through a whole
-sign-off run: the bank ended OPEN on its router's last markers, the ingress OPEN on one hold
-miss, 22 slew misses and router markers, and the top FAIL on 13 checks of its first routed
-layout. Runs route-4 to route-7 build the levels again at the outlines of the locked die-area
-goals. Both partitions are now **SIGNOFF PASS**: `ctx_bank` in route-6 (setup +133.8 ps at SS,
-hold +5.4 ps at FF, IR drop 0.65%), once its register files' edge strips were closed from where
-their straps end and the ECO's slew repair reached the scan enable's tree; `lane_ingress` in
-route-7 (setup +11.5 ps, hold +5.8 ps, IR drop 0.42%), once its last net, a lane buffer's write
-data driven from the far side of the memory, was redrawn outside the memory's edge on the routed
-database. The top has not been built on the partitions' final views: trials at placement and
-global route in route-6 and route-7 show the west channel's vertical demand and the tree's
-balance as its open causes (`runs/route6.rst`, `runs/route7.rst`). Run route-8 started on a new
-machine with an empty build: the bank was rebuilt and signed off again with the same figures; the
-ingress was rebuilt through its route stage (its reports equal route-7's) and its finish was still
-running when the run stopped; four top trials to global route found the tree's balance fault and
-moved the top's congestion from the west channel to the east region (`runs/route8.rst`). Run
-route-9, on the same machine, finished the ingress and signed it off again with route-7's
-figures, so both partitions are SIGNOFF PASS on this machine from the committed files; it built
-the top on their final views to global route (route-7's figures again), tried holding the
-selectors' and the registers' flops in chosen gaps of the strip (worse, as route-6's and
-route-7's similar trials), and registered the AXI4-Lite read address, the first RTL change since
-the freeze, to take the top's worst path of the first global route out of one cycle
-(`runs/route9.rst`). The misses stand in `signoff/pending` with their figures (see Status and
-`runs/`).
+The design is **not signed off**. Both partitions are **SIGNOFF PASS**: `ctx_bank` (route-6's
+layout, signed off again on this machine in route-8 and route-10: setup +133.8 ps at SS, hold
++5.4 ps at FF) and `lane_ingress` (route-7's figures, signed off again in route-9: setup +11.5 ps,
+hold +5.8 ps). In run route-10 the top was detail-routed for the first time on the partitions'
+final views, with its clock nets routed before its signal nets at global route (now in the
+flow): the router ended with no marker, and sign-off read **SIGNOFF FAIL** (17 checks passed; the
+misses are setup -436.9 ps at SS, hold -17.4 ps at FF, 1,523 slew misses, 3 shorts, IR drop
+28.9%, and the `scan_out` ports' two drivers in the netlist; `runs/route10.rst`). The shorts and
+the drivers have fixes in the flow that are not yet signed off on a layout (a first rebuild with
+the openings cut to 40 nm did not converge in detailed route; they are now 80 nm). Every miss stands in
+`signoff/pending` with its figure and cause (see Status and `runs/`).
 
-![Routed top level of run route-3, ingress at the west end and the four banks east of it](runs/sas_rx_route.png)
+![Routed top level of run route-10, the ingress at the west end and the four banks east of it](runs/sas_rx_small.png)
 
 ## Targets and results
 
@@ -42,18 +29,18 @@ the freeze, to take the top's worst path of the first global route out of one cy
 |---|---|---|---|
 | data frames, four lanes at full rate | one 1,024-byte frame per 110 cycles at most | 109.58 cycles (the lanes' own rate) | bench `test=workload` |
 | data frames, every frame on one bank | 66 cycles a frame at most | 66.00 cycles | bench `test=one_bank` |
-| lane buffer read to staging write | 6 cycles at most | 4 cycles in the bench; 4 register stages in flat timing, worst setup -1449.8 ps at SS on the stage from the crossbar into the banks | LATENCY register, every bench run; runs/flat.rst |
-| request to grant at a lane | 4 cycles at most | 4 cycles in the bench (2 with no context request waiting); 2 register stages in flat timing, worst setup +246.6 ps at SS | as above |
-| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +133.8 ps (route-6), lane_ingress +11.5 ps (route-7); sas_rx -993.0 ps (route-3); sas_rx -572.5 ps at global route (route-5, flow's report) | sign-off, runs route-7, route-6, route-5 and route-3 |
-| hold at FF | no negative slack | ctx_bank +5.4 ps (route-6), lane_ingress +5.8 ps (route-7); sas_rx -172.8 ps (route-3); sas_rx -200.0 ps at global route (route-5, flow's report) | sign-off, runs route-7, route-6, route-5 and route-3 |
-| size | about 110,000 placed cells, 32 macros | 126,178 placed cells with taps after the tree and repair, 32 macros | route reports, run route-3 |
-| SLVT share | 25% of cells a level at most | ctx_bank 0.02%, lane_ingress 0.08% (route-6), sas_rx 0.22% (route-3; fill cells of every flavour left out) | check_layout, runs route-6 and route-3 |
+| lane buffer read to staging write | 6 cycles at most | 4 cycles in the bench; 4 register stages in flat timing (route-10's routed top), worst stage setup -398.4 ps at SS (lane 0's selector register into bank 3) | LATENCY register, every bench run; `make check-flat-timing`, runs/route10.rst |
+| request to grant at a lane | 4 cycles at most | 4 cycles in the bench (2 with no context request waiting); 2 register stages in flat timing (route-10), worst stage setup -153.4 ps at SS | as above |
+| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +133.8 ps (route-6), lane_ingress +11.5 ps (route-7); sas_rx -436.9 ps (route-10, 913 endpoints); flat -590.5 ps (route-10) | sign-off, runs route-10, route-7 and route-6; flat timing |
+| hold at FF | no negative slack | ctx_bank +5.4 ps (route-6), lane_ingress +5.8 ps (route-7); sas_rx -17.4 ps (route-10, 81 endpoints); flat -17.7 ps (route-10) | sign-off, runs route-10, route-7 and route-6; flat timing |
+| size | about 110,000 placed cells, 32 macros | 126,633 placed cells without taps or fill (route stage reports: top 33,906 in route-10, ingress 24,851, each bank 16,969), 32 macros | route reports, runs route-10, route-8 and route-9 |
+| SLVT share | 25% of cells a level at most | ctx_bank 0.02%, lane_ingress 0.08% (route-6), sas_rx 0.29% (route-10) | check_layout, runs route-10 and route-6 |
 | utilization after routing | ingress 54%, bank 52% | bank 50.51%, ingress 49.45% at the new outlines (route-6); fill cells left out | check_layout, run route-6 |
 | outline | about 4.5:1; ingress at most 13,400 um2, bank 15,600, top 97,000 | top 667.494 x 145.260 um, 4.6:1, 96,960 um2; ingress 99.846 x 134.190 um (13,398 um2), bank 116.208 x 134.190 um (15,594 um2) from run route-4 | floorplan |
-| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65% (route-6), lane_ingress 0.42% (route-7), worse rail; sas_rx 17.7% (VDD), on a layout whose router shorts join VDD to VSS (route-3) | sign-off, runs route-7, route-6 and route-3 |
-| reserved M7 tracks | no top route on them | 0 of 45,729 top M7 shapes and V6 or V7 cuts touch a reserved track, read from route-3's routed DEF | check_layout, run route-3 |
+| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65% (route-6), lane_ingress 0.42% (route-7), worse rail; sas_rx 28.94% (VDD) and 27.81% (VSS) on route-10's routed top, the grid above M6 too thin | sign-off, runs route-10, route-7 and route-6 |
+| reserved M7 tracks | no top route on them | 0 of 43,673 top signal shapes and 0 of 64,588 supply shapes on M7 and its V6 and V7 cuts touch a reserved track, read from route-10's routed DEF | check_layout, run route-10 |
 | coverage | 90% of lines and branches | ctx_bank and lane_ingress 100%, sas_rx 99.8% of lines and branches | CI |
-| sign-off | SIGNOFF PASS at every level | ctx_bank route-6: SIGNOFF PASS (28 passed; again in route-8 on a new machine, same figures); lane_ingress route-7: SIGNOFF PASS (28 passed; again in route-9 on this machine, same figures); sas_rx FAIL (route-3), not built since route-5 | runs/route7.rst, runs/route6.rst, runs/signoff.rst |
+| sign-off | SIGNOFF PASS at every level | ctx_bank: SIGNOFF PASS (route-6 layout; 28 passed, again in route-8 and route-10); lane_ingress: SIGNOFF PASS (route-7 layout; 28 passed, again in route-9); sas_rx: SIGNOFF FAIL on route-10's routed top (17 passed) | runs/route10.rst, runs/route7.rst, runs/route6.rst, runs/signoff.csv |
 
 The bench figures rest on the RTL with the platform's typical-only memory models and are cycle
 counts, so they do not depend on the corner. Slack figures that touch a memory are estimates,
@@ -73,6 +60,23 @@ Done:
   `runs/route3.rst` and `runs/signoff.rst`).
 - The project's own checks (scan shift, four-state reset, flat timing, layout targets), each with
   a bad input that it must reject, run on the layouts of route-3 (results below).
+
+Own checks on route-10's routed top (commit dabd01a; `runs/route10.rst`):
+- Layout targets: reserved M7 tracks pass (0 of 43,673 signal and 0 of 64,588 supply shapes and
+  cuts), M6 demand over every partition passes against the bus plan, SLVT 0.29% passes; region
+  utilization fails in the west channel (84.7%) and east region (57.5%) against 52%, and register
+  skew at SS fails (102.7 ps on `clk`, 112.7 ps on `axil_clk`, against the project's 80 ps). The
+  pin band check passed with sign-off's three shorts in place; it now holds each wire to its own
+  net's pins and fails on that layout (146 shapes of 60 nets), as it must.
+- Scan shift: passes on a netlist of that layout written with the `scan_out` nets renamed (12
+  chains of 2,018 to 2,571 flops, 28,635 scan flops in all); the layout's own netlist gives the
+  `scan_out` ports two drivers (fixed in the flow, not yet on a layout).
+- Four-state reset: passes on the RTL and on that netlist (0 unknown, 28,635 flops).
+- Flat timing: FAIL in every session (func SS setup -590.5 ps, FF hold -17.7 ps), with both
+  latencies found as register stages, 4 of 6 and 2 of 4 cycles.
+- Bus measurement (`make measure-buses`): 38 rows, 29 with bits over their budget, the worst the
+  lane data (1,306 ps against 450) from the west channel's detours; budgets not changed, since the
+  top is not closed.
 
 Own checks on the layouts of run route-3:
 - Scan shift through every chain: passes at ctx_bank (2 chains) and lane_ingress (4 chains). At
@@ -102,28 +106,16 @@ Open:
   stays in the placement, which leaves 85 memory inputs driven from the far side of their lane
   buffer (the router reached 84 of them cleanly). Drivers held to their memory's pin side at
   placement would remove the cause; not yet run, since the ingress's flow does not fit a session.
-- The top: built on both partitions' final views to global route in route-7 (0 overflow after
-  repair, setup -584.5 ps and hold -209.8 ps on the global routes, register skew 346.9 ps), not
-  yet detail-routed. Its open causes: the west channel's vertical demand (the ingress's lane pins
-  at y 76 to 138 um, the banks' input pins at y 16 to 51 um; route-6's trial facing them took the
-  channel's first-route overflow from 805 to 58, not yet in the flow; route-7's trials at the top
-  alone, banks mirrored or selectors in the channels, made it worse) and the tree's balance, whose
-  one target for every region is set by the latest gate, so that a gate whose registers placement
-  splits across regions delays every tap (route-6 and route-7 trials). Route-8 found that fault's
-  cause (a gate behind a gate, beside its parent, delayed by the tree builder to match its own
-  copy in another region) and a change for it: with the ingress's pin band the tree's target fell
-  from 944.3 to 641.4 ps and the hold buffers from 5,984 to 3,788, and the west channel kept 216 of the first route's reported overflow; but
-  on the global routes the east region then overflows (268 left after repair) and its merger's
-  gated clocks detour (register skew 339.8 ps, setup -506.0 ps). Neither change is in the flow
-  (`runs/route8_trials.patch`): the pin band needs the ingress's full flow and sign-off on it, and
-  the register trees' detours at global route are the next cause, in both configurations. Routing
-  the clock nets before the signal nets (a scratch script, `runs/route8_scripts/clock_first.tcl`)
-  kept the skew on the global routes at 94.9 to 99.2 ps; with the stage's repair on the committed
-  flow's tree, hold misses fell from 800 to 55 endpoints and the worst setup from -496.6 to
-  -465.3 ps, setup TNS 20% worse (`runs/route8_scripts/clock_first_repair.tcl`). It is the
-  candidate for the top's global route, not yet in the flow. Then
-  the top's detailed route, finish and sign-off (`runs/route6.rst` to `runs/route8.rst`).
-- Flat timing, the bus measurement and the hand-off read-back on a routed top.
+- The top (route-10's routed top, `runs/route10.rst`): setup -436.9 ps at SS, from signal nets
+  that detour round the ingress at global route where the west channel's vertical demand (the
+  ingress's lane pins at y 76 to 138 um, the banks' input pins at y 16 to 51 um) fills it, and the
+  repair buffers on those detours; placement holds, the ingress's pin band and the counters in
+  channel 2 did not close it (routes 6 to 10). Slew (1,523 pins) and hold (81 endpoints) wait for
+  an ECO on the routed top: a trial's route of the changed nets went as a whole route and was
+  stopped. IR drop 28.9%: the grid above M6 (one-track M7 straps, M8 every 24 um) is to be made
+  denser. The three shorts and the `scan_out` drivers have fixes in the flow (commits 7f27711
+  and 9ae33ea) that are not yet signed off on a layout.
+- The hand-off read-back (`make handoff`) on a routed top: not yet run.
 - Run time: the ingress's route stage (3 h 46 min in route-5; 2 h 16 min in route-8 on another
   machine) and its whole-block ECO route (4 h 11 min in route-6) do not fit one session together,
   so an empty-build `make signoff` cannot end inside one; the ingress's routing time is to be
