@@ -146,14 +146,25 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.1
+# M6: VSS and VDD straps half a pitch apart (centres 2.7 um apart), so that an M8 strap of the
+# same net stands over each one and the V7 and V6 cuts of a crossing stack on the M7 strap: the
+# one-track M7 straps (12.5 ohm/um at sign-off's resistances) then carry no current along their
+# length. In run route-10, with M8 every 24 um, they carried it up to 12 um to the M6 straps, and
+# the drop was 28.9%. The offset puts the partitions' middle row (y 72.53 um, where sign-off
+# draws each partition's current, one point on each of its M5 supply pins) midway between a
+# VDD and a VSS strap.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.596
 # Each M7 strap is one track wide and stands midway between two reserved tracks (0, 3, 6 ...
 # from the die's edge), over the two free tracks of that group: one a track's width from each
 # reserved track would be closer than the spacing of long parallel wires. VDD and VSS alternate
 # every 42 tracks. The offset counts to the first strap's centre from the core's west edge.
 add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 2.656 -pitch 5.376 -offset 0.052
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
+# M8 over each M6 strap (same pitch and offset; pdngen's offset is the first strap's centre).
+# M9 every 12 um for each net, 1.8 um wide (below the 1.805 um from which wide-wire cut rules
+# apply), with the chip's bumps on every fourth strap of a net (x = 17.244 um + 48k for VDD,
+# 38.044 um + 48k for VSS).
+add_pdn_stripe -grid top -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 2.596
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.4 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
