@@ -366,14 +366,16 @@ The partitions' sign-off configurations carry the same budgets. The top's own
 port budgets are in Interface, section Ports.
 
 
-Measured on run route-3
------------------------
+Measured on the routed top
+--------------------------
 
-These are the figures of run route-3's routed top, measured by ``make measure-buses``
-(``scripts/measure_buses.py`` on the top's DEF, with arrivals from ``scripts/measure_buses.tcl``
-in OpenSTA at SS on the top's SPEF and the partitions' Liberty views). That top had no repeater
-planned on its buses and no repair on its routed wires, so the figures show the starting point of
-the plan, not the plan carried out. They stand until a later run is measured.
+The tables below are the figures of the last routed top that was measured, by
+``make measure-buses`` (``scripts/measure_buses.py`` on the top's DEF, with arrivals from
+``scripts/measure_buses.tcl`` in OpenSTA at SS on the top's SPEF and the partitions' Liberty
+views). ``scripts/bus_tables.py`` writes them from that report (``make bus-tables``); the report
+is kept as ``runs/buses_measured.txt``, and ``make check-bus-tables`` holds the two together. The
+run is named in each table's title. That top is not closed (its sign-off fails on setup at the
+top), so the budgets above are not yet changed from these figures.
 
 Each bit is followed through buffers and inverters from its partition pin to the register, gate or
 pin at its far end. A station is a register whose data and outputs meet only bus wires, registers
@@ -382,388 +384,22 @@ partition's registers (the clock at its ``clk`` pin plus its own mean insertion 
 routed um per bit on the path to the farthest end, the hop is the longest distance between two
 cells of that path.
 
-.. list-table:: Buses of run route-3, per bit
-   :header-rows: 1
-   :widths: 18 10 6 10 9 9 7 7 24
-
-   * - bus
-     - partition
-     - bits
-     - route um, mean / max
-     - M6 / M7 %
-     - repeaters
-     - stations
-     - hop um
-     - worst time outside / budget, ps
-   * - lane request and grant
-     - ``u_ingress``
-     - 60
-     - 34 / 178
-     - 42 / 25
-     - 0 to 1
-     - 0
-     - 69
-     - in 504 / 250, out 703 / 450
-   * - lane data
-     - ``u_ingress``
-     - 580
-     - 107 / 478
-     - 44 / 29
-     - 0 to 3
-     - 0
-     - 174
-     - out 958 / 450
-   * - bank input
-     - ``u_bank0``
-     - 147
-     - 66 / 323
-     - 35 / 22
-     - 0 to 4
-     - 0
-     - 101
-     - in 653 / 450, out 27 / 450
-   * - bank input
-     - ``u_bank1``
-     - 147
-     - 127 / 321
-     - 60 / 1
-     - 0 to 2
-     - 0
-     - 300
-     - in 556 / 450, out -18 / 450
-   * - bank input
-     - ``u_bank2``
-     - 147
-     - 212 / 576
-     - 42 / 2
-     - 1 to 4
-     - 0
-     - 292
-     - in 856 / 450, out 250 / 450
-   * - bank input
-     - ``u_bank3``
-     - 147
-     - 481 / 862
-     - 67 / 4
-     - 1 to 4
-     - 0
-     - 497
-     - in 1714 / 450, out 359 / 450
-   * - cycle stamp
-     - ``u_ingress``
-     - 4
-     - 462 / 587
-     - 56 / 11
-     - 2 to 3
-     - 0
-     - 226
-     - in 528 / 250
-   * - cycle stamp
-     - ``u_bank0``
-     - 4
-     - 337 / 493
-     - 89 / 3
-     - 2 to 4
-     - 0
-     - 154
-     - in 564 / 450
-   * - cycle stamp
-     - ``u_bank1``
-     - 4
-     - 205 / 359
-     - 82 / 5
-     - 1 to 2
-     - 0
-     - 153
-     - in 412 / 450
-   * - cycle stamp
-     - ``u_bank2``
-     - 4
-     - 80 / 230
-     - 51 / 13
-     - 2
-     - 0
-     - 133
-     - in 377 / 450
-   * - cycle stamp
-     - ``u_bank3``
-     - 4
-     - 146 / 175
-     - 72 / 7
-     - 1 to 2
-     - 0
-     - 148
-     - in 327 / 450
-   * - write bus
-     - ``u_bank0``
-     - 263
-     - 212 / 589
-     - 79 / 1
-     - 0 to 4
-     - 0
-     - 277
-     - in 559 / 450, out 938 / 450
-   * - write bus
-     - ``u_bank1``
-     - 263
-     - 77 / 324
-     - 79 / 1
-     - 0 to 2
-     - 0
-     - 290
-     - in 398 / 450, out 854 / 450
-   * - write bus
-     - ``u_bank2``
-     - 263
-     - 69 / 317
-     - 63 / 7
-     - 0 to 2
-     - 0
-     - 151
-     - in 375 / 450, out 727 / 450
-   * - write bus
-     - ``u_bank3``
-     - 263
-     - 110 / 351
-     - 74 / 8
-     - 0 to 4
-     - 0
-     - 153
-     - in 216 / 450, out 1180 / 450
-   * - bank events and latency
-     - ``u_bank0``
-     - 8
-     - 72 / 168
-     - 42 / 0
-     - 0 to 2
-     - 0
-     - 123
-     - out 555 / 450
-   * - bank events and latency
-     - ``u_bank1``
-     - 8
-     - 211 / 306
-     - 67 / 0
-     - 1 to 3
-     - 0
-     - 154
-     - out 652 / 450
-   * - bank events and latency
-     - ``u_bank2``
-     - 8
-     - 222 / 456
-     - 70 / 1
-     - 0 to 2
-     - 0
-     - 147
-     - out 642 / 450
-   * - bank events and latency
-     - ``u_bank3``
-     - 8
-     - 350 / 603
-     - 68 / 0
-     - 1 to 4
-     - 0
-     - 273
-     - out 833 / 450
-   * - ingress events, latency, enables
-     - ``u_ingress``
-     - 20
-     - 250 / 335
-     - 33 / 33
-     - 0 to 2
-     - 0
-     - 197
-     - in 582 / 450, out 391 / 600
-   * - status (``init_done``)
-     - top
-     - 4
-     - 119 / 226
-     - 53 / 19
-     - 1
-     - 0
-     - 100
-     - no partition pin
-   * - context credits
-     - top
-     - 4
-     - 630 / 685
-     - 31 / 1
-     - 4 to 5
-     - 0
-     - 283
-     - no partition pin
-   * - reset
-     - ``u_ingress``
-     - 1
-     - 683 / 683
-     - 62 / 0
-     - 5
-     - 3
-     - 65
-     - in 392 / 200
-   * - reset
-     - ``u_bank0``
-     - 1
-     - 530 / 530
-     - 77 / 0
-     - 6
-     - 3
-     - 138
-     - in 248 / 200
-   * - reset
-     - ``u_bank1``
-     - 1
-     - 988 / 988
-     - 43 / 1
-     - 10
-     - 3
-     - 160
-     - in 232 / 200
-   * - reset
-     - ``u_bank2``
-     - 1
-     - 884 / 884
-     - 39 / 0
-     - 10
-     - 3
-     - 160
-     - in 365 / 200
-   * - reset
-     - ``u_bank3``
-     - 1
-     - 736 / 736
-     - 44 / 0
-     - 8
-     - 3
-     - 160
-     - in 237 / 200
-   * - scan
-     - ``u_ingress``
-     - 9
-     - 229 / 535
-     - 55 / 5
-     - 0 to 9
-     - 0
-     - 294
-     - in 666 / 450, out 615 / 450
-   * - scan
-     - ``u_bank0``
-     - 5
-     - 307 / 577
-     - 20 / 3
-     - 1 to 4
-     - 0
-     - 429
-     - in 860 / 450, out 553 / 450
-   * - scan
-     - ``u_bank1``
-     - 5
-     - 176 / 438
-     - 69 / 0
-     - 1
-     - 0
-     - 428
-     - in 446 / 450, out 411 / 450
-   * - scan
-     - ``u_bank2``
-     - 5
-     - 162 / 341
-     - 53 / 20
-     - 1 to 2
-     - 0
-     - 321
-     - in 260 / 450, out 426 / 450
-   * - scan
-     - ``u_bank3``
-     - 5
-     - 236 / 302
-     - 30 / 7
-     - 1 to 4
-     - 0
-     - 233
-     - in 314 / 450, out 572 / 450
-   * - lane ports
-     - ``u_ingress``
-     - 144
-     - 64 / 126
-     - 19 / 3
-     - 0 to 1
-     - 0
-     - 35
-     - in 576 / 420, out 398 / 420
-   * - non-data port
-     - ``u_ingress``
-     - 133
-     - 7 / 12
-     - 1 / 0
-     - 0 to 1
-     - 0
-     - 7
-     - in 570 / 470, out 424 / 470
+.. include:: bus_measured.inc
 
 ``wr_last`` leaves each bank unloaded, as planned, and is not timed.
 
-.. list-table:: M6 tracks over the partitions, run route-3
-   :header-rows: 1
-   :widths: 16 22 14 14 14 20
+Where route-10's routed top departs from the plan:
 
-   * - over
-     - free of straps
-     - with top wire
-     - with bus wire
-     - most wires across
-     - planned demand
-   * - ``u_ingress``
-     - 1,797 of 2,097
-     - 1,424
-     - 1,214
-     - 879
-     - 32
-   * - ``u_bank0``
-     - 1,797 of 2,097
-     - 1,272
-     - 869
-     - 860
-     - 505
-   * - ``u_bank1``
-     - 1,797 of 2,097
-     - 399
-     - 347
-     - 398
-     - 629
-   * - ``u_bank2``
-     - 1,797 of 2,097
-     - 504
-     - 383
-     - 476
-     - 753
-   * - ``u_bank3``
-     - 1,797 of 2,097
-     - 1,106
-     - 571
-     - 852
-     - 873
-
-Where the routed top departs from the plan:
-
-* Every row but five (the cycle stamp to banks 1 to 3, and the scan ports of banks 1 and 2) has
-  bits over its budget. The worst are the bank input to ``u_bank3`` (1,714 ps against 450), the
-  write bus outputs (727 to 1,180 ps against 450, ``wr_valid`` the worst in every bank), the lane
-  data outputs (958 ps against 450) and the grant inputs of the ingress (504 ps against 250).
-* No bus has a repeater in every channel at one bank pitch. The bank input to ``u_bank3`` has a hop
-  of 497 um between two cells, and many repeaters and crossbar gates stand in the core margin south
-  or north of the partitions rather than in the channels.
-* The bank outputs end in the merger's and the arbiters' logic, not in a register beside the
-  channel, so the budgets' capture setup of 20 ps leaves out that logic.
-* The cycle stamp runs 337 um to bank 0 and 462 um to the ingress from one register, so the
-  ingress's 250 ps for ``xl_ts`` and ``xl_gnt_ts``, derived for a register beside its east edge,
-  does not hold.
-* Each reset chain has its three registers, but the last stage drives 530 to 988 um of wire with 5
-  to 10 repeaters, against the 20 um that the 200 ps budget takes.
-* Over ``u_ingress`` and ``u_bank0`` the top uses far more M6 than planned (879 and 860 wires
-  across, against 32 and 505). Part of the crossbar's gates stand in the core margin south of the
-  ingress, up to 50 um west of its east edge where every ingress pin is, so lane data bits run
-  back over the ingress (65% of the lane data's routed length is over a partition). Every
-  partition still has the 1,797 free tracks that the plan counts.
-* No bus has a pipeline station. Only the reset chains have registers between their ends.
+* 29 of the 38 rows have bits over their budget. The worst are the lane data outputs (1,306 ps
+  against 450, ``xl_valid[1]``), the bank events (942 to 1,255 ps against 450, ``ev_overrun``) and
+  the write bus outputs (629 to 1,145 ps against 450, ``wr_valid`` the worst in three banks). The
+  lane data's time is the west channel's detour: the lane valid's net runs from the channel round
+  the ingress through the rows north and south of it (runs/route9.rst).
+* The repeaters stand at 0 to 6 a bit on the bank inputs and write buses, and the bank input to
+  ``u_bank3`` still has a hop of 252 um between two cells; the reset to ``u_bank0`` takes 14
+  repeaters over 1,404 um.
+* No bus has a pipeline station. Only the reset chains have registers between their ends (3).
+* Over every partition the most wires across one north-south line stay within the 1,797 free M6
+  tracks (755 over the ingress, 897 over ``u_bank0``, at most 50% of the free tracks), but the
+  ingress carries far more than the plan's 32, since the crossbar's selectors send the lane data
+  east over it.

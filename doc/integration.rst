@@ -122,8 +122,9 @@ groups with the partitions below them.
    * - M9
      - M9
      - ``VDD``, ``VSS``
-     - 28 straps each
-     - full height, 1.6 um wide, 24 um pitch
+     - 54 straps each
+     - full height, 1.8 um wide, 12 um pitch for each net (VSS at x = 14.044
+       um, VDD at 17.244 um, then every 12 um)
 
 The lane and non-data ports pass through the top to the ingress without
 registers, so these pins stay beside the ingress.
@@ -154,10 +155,13 @@ Supply and IR drop
 The block has one supply, VDD, and one ground, VSS.
 
 * Each partition has its own grid on M1, M2 and M5, with M5 pins. The top
-  joins them with M6 straps (0.288 um on a 5.4 um pitch), adds its M7 straps
-  and carries the chip's M8 and M9 (1.6 um straps, 1.6 um apart, on a 24 um
-  pitch) over the whole strip. M8 and M9 are the chip's layers, so their
-  straps must line up with the chip's grid.
+  joins them with M6 straps (0.288 um wide; VSS at y = 3.676 um and VDD at
+  6.376 um from the die's south edge, each net every 5.4 um), adds its M7
+  straps and carries the chip's M8 and M9 over the whole strip: M8 straps
+  1.2 um wide over each M6 strap of the same net, and M9 straps 1.8 um wide,
+  each net every 12 um. The V7 and V6 cuts of a supply crossing then stack on
+  the one-track M7 strap, which carries no current along its length. M8 and M9
+  are the chip's layers, so their straps must line up with the chip's grid.
 * The top is fed only at the chip's bumps on M9, never at every strap. The
   top's sign-off configuration takes two rows of bumps, at y = 36.3 and
   108.9 um, each rail every 48 um along its straps: VDD from x = 17.244 um

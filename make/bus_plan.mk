@@ -59,3 +59,30 @@ check-buses-case: bus-arrivals
 	$(call bus_case,unknown_port,--def $(BUS_DEF) --buses tests/cases/bus_unknown_port.buses,bus bank_parity u_bank3: xb_parity\* matches no net)
 	$(call bus_case,unparsed_route,--def tests/cases/bus_unparsed_route.def --buses $(BUS_LIST),line 1[0-9]: unparsed .VIA67X. in the route of net)
 	@echo "measure_buses failed every bad input as it must"
+
+# BUS PLAN TABLES
+# The bus plan's measured section includes doc/bus_measured.inc, which scripts/bus_tables.py
+# writes from a measurement's report; the report is kept in runs/buses_measured.txt beside it.
+# make bus-tables takes the report of the last make measure-buses.
+.PHONY: bus-tables check-bus-tables
+bus-tables:
+	python3 scripts/bus_tables.py --report $(BUS_DIR)/buses.txt --out doc/bus_measured.inc
+	cp $(BUS_DIR)/buses.txt runs/buses_measured.txt
+
+# The committed tables must be what the script writes from the committed report, and the script
+# must stop on a report cut off before its totals and on a row that does not parse.
+check-bus-tables:
+	@mkdir -p $(BUILD)/checks/bus_tables
+	python3 scripts/bus_tables.py --report runs/buses_measured.txt --out $(BUILD)/checks/bus_tables/bus_measured.inc
+	cmp $(BUILD)/checks/bus_tables/bus_measured.inc doc/bus_measured.inc
+	@head -n 40 runs/buses_measured.txt > $(BUILD)/checks/bus_tables/cut.txt
+	@if python3 scripts/bus_tables.py --report $(BUILD)/checks/bus_tables/cut.txt --out $(BUILD)/checks/bus_tables/cut.rst \
+	  2> $(BUILD)/checks/bus_tables/cut.log; then echo "bus_tables passed a report cut off at line 40"; exit 1; fi
+	@grep -q 'has no totals line' $(BUILD)/checks/bus_tables/cut.log \
+	  || { echo "bus_tables failed the cut report, but not on its totals"; cat $(BUILD)/checks/bus_tables/cut.log; exit 1; }
+	@sed -E '0,/^(lane_data +u_ingress +[0-9]+ +out +)[0-9]+/s//\1x/' runs/buses_measured.txt > $(BUILD)/checks/bus_tables/bad.txt
+	@if python3 scripts/bus_tables.py --report $(BUILD)/checks/bus_tables/bad.txt --out $(BUILD)/checks/bus_tables/bad.rst \
+	  2> $(BUILD)/checks/bus_tables/bad.log; then echo "bus_tables passed an unparsed bus row"; exit 1; fi
+	@grep -q 'does not parse as a bus row' $(BUILD)/checks/bus_tables/bad.log \
+	  || { echo "bus_tables failed the bad row, but not on it"; cat $(BUILD)/checks/bus_tables/bad.log; exit 1; }
+	@echo "bus_tables: the committed tables match their report, and both bad reports were refused"

@@ -55,6 +55,7 @@ step "early-sas_rx" signoff_step early-sas_rx signoff/sas_rx.toml \
   --early build/sas_rx/synth.v --out build/signoff/ci-early-sas_rx
 
 step "floorplan-check-case" make check-floorplan-case
+step "bus-tables" make check-bus-tables
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "ci: $passed passed, $failed failed"
