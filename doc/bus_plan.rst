@@ -388,18 +388,18 @@ cells of that path.
 
 ``wr_last`` leaves each bank unloaded, as planned, and is not timed.
 
-Where route-10's routed top departs from the plan:
+Where route-11's routed top departs from the plan:
 
-* 29 of the 38 rows have bits over their budget. The worst are the lane data outputs (1,306 ps
-  against 450, ``xl_valid[1]``), the bank events (942 to 1,255 ps against 450, ``ev_overrun``) and
-  the write bus outputs (629 to 1,145 ps against 450, ``wr_valid`` the worst in three banks). The
-  lane data's time is the west channel's detour: the lane valid's net runs from the channel round
-  the ingress through the rows north and south of it (runs/route9.rst).
-* The repeaters stand at 0 to 6 a bit on the bank inputs and write buses, and the bank input to
+* 27 of the 38 rows have bits over their budget. The worst are the lane data outputs (1,342 ps
+  against 450, ``xl_valid[0]``), the bank events (915 to 1,278 ps against 450) and the write bus
+  outputs (617 to 1,006 ps against 450, ``wr_valid`` the worst in every bank). The lane data's
+  time is the west channel's detour: the lane valid's net runs from the channel round the ingress
+  through the rows north and south of it (runs/route9.rst).
+* The repeaters stand at 0 to 7 a bit on the bank inputs and write buses, and the bank input to
   ``u_bank3`` still has a hop of 252 um between two cells; the reset to ``u_bank0`` takes 14
-  repeaters over 1,404 um.
+  repeaters over 1,431 um.
 * No bus has a pipeline station. Only the reset chains have registers between their ends (3).
-* Over every partition the most wires across one north-south line stay within the 1,797 free M6
-  tracks (755 over the ingress, 897 over ``u_bank0``, at most 50% of the free tracks), but the
-  ingress carries far more than the plan's 32, since the crossbar's selectors send the lane data
-  east over it.
+* Over every partition the most wires across one north-south line stay within the free M6
+  tracks (754 over the ingress, 875 over ``u_bank0``, at most 49% of the 1,800 free there), but
+  the ingress carries far more than the plan's 32, since the crossbar's selectors send the lane
+  data east over it.

@@ -409,6 +409,39 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 0
      - 
      - 2,686
+   * - route-10
+     - 7f27711, route-7's layout
+     - lane_ingress
+     - sign-off again, its report having predated the top's RTL change (SIGNOFF PASS)
+     - +11.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 
+     - 4,029
+   * - route-11
+     - 3a2f0e7
+     - sas_rx
+     - global route, pin openings 80 nm and the grid above M6 restacked
+     - -471.1
+     - -96,936
+     - -171.0
+     - 0 (GCell grid)
+     - 
+     - 
+     - 
+   * - route-11
+     - 1325968
+     - sas_rx
+     - detailed route, finish, GDS, sign-off (SIGNOFF FAIL, runs/route11.rst)
+     - -497.1
+     - -103,600
+     - -32.9
+     - 0
+     - 0
+     - 33,832
+     - 5,761
 
 Records:
 
@@ -432,6 +465,9 @@ Records:
 - `route-10 <route10.rst>`_, the top's clock-first global route in the flow, its first detailed
   route on the final views (no marker), its sign-off and own checks, and the causes of its shorts,
   scan_out drivers and IR drop.
+- `route-11 <route11.rst>`_, the partitions' pin openings at the wide-metal spacing, the top's
+  supply grid above M6 restacked (IR drop 28.9% to 10.0%), the top through sign-off with LVS and
+  structure passing, the hand-off read-back, and a slew repair trial.
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.
