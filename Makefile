@@ -101,19 +101,15 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 
 # FINAL FIXES, FILL, DATABASE AND DEF
 $(BUILD)/%/final.hash: $(BUILD)/%/route.odb FORCE
-	$(call update_hash,$(BUILD)/$*/route.odb $(VIEWS_$*) flow/scripts/finish.tcl flow/scripts/finish_route.tcl flow/scripts/finish_final.tcl $(FLOW_LIB_FINISH) $(addprefix flow/$*/,setup.tcl eco.tcl) $(wildcard flow/$*/route_fix.tcl $(addprefix flow/$*/,$(ECO_SESSIONS))) constraints/$*.func.sdc $(if $(wildcard flow/$*/eco_shift.tcl),constraints/$*.shift.sdc))
+	$(call update_hash,$(BUILD)/$*/route.odb $(VIEWS_$*) flow/scripts/finish.tcl flow/scripts/finish_route.tcl flow/scripts/finish_final.tcl $(FLOW_LIB_FINISH) $(addprefix flow/$*/,setup.tcl eco.tcl) $(wildcard flow/$*/route_fix.tcl) constraints/$*.func.sdc)
 
 # The stage also writes final.def, final.v and final.spef. They are not named as targets: with
 # two targets on this rule, make remade the stage when the GDS asked for the DEF, although its
 # hash was older than both.
 # Three sessions: the repairs; the route of the nets they changed (the reason is in
-# flow/lib/eco.tcl); then the level's wire fixes, fill and the final views. A level may add a
-# session of its own after the repairs: the top repairs scan shift's hold in a session that reads
-# the shift SDC (flow/sas_rx/eco_shift.tcl).
-ECO_SESSIONS := eco_shift.tcl
+# flow/lib/eco.tcl); then the level's wire fixes, fill and the final views.
 $(BUILD)/%/final.odb: $(BUILD)/%/final.hash
 	$(call run_openroad,finish,$*)
-	$(if $(wildcard flow/$*/eco_shift.tcl),$(call run_openroad,eco_shift,$*,,,flow/$*/eco_shift.tcl))
 	$(call run_openroad,finish_route,$*)
 	$(call run_openroad,finish_final,$*)
 

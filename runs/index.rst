@@ -442,6 +442,17 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 0
      - 33,832
      - 5,761
+   * - route-12
+     - f4eef55
+     - sas_rx
+     - ECO on route-11's routed top, the whole top routed again, finish (flow's timer; not taken, runs/route12.rst)
+     - -905.5
+     - -217,299
+     - -61.2
+     - 
+     - 0
+     - 
+     - 
 
 Records:
 
@@ -468,6 +479,9 @@ Records:
 - `route-11 <route11.rst>`_, the partitions' pin openings at the wide-metal spacing, the top's
   supply grid above M6 restacked (IR drop 28.9% to 10.0%), the top through sign-off with LVS and
   structure passing, the hand-off read-back, and a slew repair trial.
+- `route-12 <route12.rst>`_, an ECO on route-11's routed top (slew, port register clocks, hold
+  at D pins and scan inputs): the changed nets' route stopped on DRT-1231, and the whole top
+  routed again was worse; not taken.
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.

@@ -1,3 +1,5 @@
+# Trial of run route-12, kept as it ran in the finish stage (from flow/sas_rx/), not in the flow:
+# see runs/route12.rst.
 # TOP ECO, SCAN SHIFT HOLD (finish stage, a session of the top's own, after flow/sas_rx/eco.tcl)
 # Sign-off checks hold at every flop's scan input (SI) in both modes; the functional session
 # cannot see them, since its case analysis of scan_en disables the SI arcs. This session reads the

@@ -114,7 +114,10 @@ Open:
   channel 2 did not close it (routes 6 to 10). Slew (1,250 pins) and hold (169 endpoints at FF)
   wait for an ECO on the routed top: route-10's trial of a route of the changed nets went as a
   whole route and was stopped; route-11's trial of a slew repair followed by a whole-top route is
-  in `runs/route11.rst`. IR drop 10.0%: what is left lies at the partitions' supply points, where
+  in `runs/route11.rst`. Route-12's ECO (slew, port register clocks, hold at D pins and at scan
+  inputs, `runs/route12.rst`) could not route its changed nets alone (DRT-1231 on untouched nets,
+  three attempts); routed again as a whole, the top read setup -905.5 ps, 995 slew misses and
+  hold -61.2 ps in the flow's timer, so it was not taken and route-11 stays the top of record. IR drop 10.0%: what is left lies at the partitions' supply points, where
   sign-off draws each partition's power, and midway between the two bump rows.
 - Run time: the ingress's route stage (3 h 46 min in route-5; 2 h 16 min in route-8 on another
   machine) and its whole-block ECO route (4 h 11 min in route-6) do not fit one session together,
