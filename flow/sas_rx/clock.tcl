@@ -442,6 +442,38 @@ foreach gate $gates {
   $gate setPlacementStatus PLACED
 }
 
+# GATE OUTPUTS
+# The builder moves each tree's root buffer to the middle of its registers. Behind a gate whose
+# registers lie far apart, the gate then drove those roots alone: in run route-11 the AXI4-Lite
+# gate (ICGx2, in the west channel) drove its two roots at 183 um through 45 fF, 114 ps of gate
+# delay and 368 ps of slew at SS, and its registers' tree needed 14 delay stages at the root of
+# the registers' tree of its region to meet them. A gate whose loads lie more than 20 um away
+# gets a clock buffer beside it, and repeaters about every 60 um to each far load.
+set driven_gates 0
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set far 0
+  foreach iterm [clock_loads $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > 20 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set loads [clock_loads $net]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set drive [clock_buffer clock_gate_drive $net $gate_x $gate_y]
+  foreach iterm $loads {
+    $iterm connect $drive
+    repeat_to clock_gate_drive $drive $iterm
+  }
+  incr driven_gates
+}
+puts "Clock gates driving far loads through a buffer of their own: $driven_gates"
+
 # FAR REGISTERS
 # Registers more than 25 um from their leaf buffer are grouped by place, and each group gets a
 # buffer of its own beside it, driven from the leaf's input net with repeaters on the way. The
@@ -680,3 +712,17 @@ dict for {name net} [dict get $tap_nets partition] {
 # slew at SS, 1.5 ns at the gate's pin), so the nets are buffered again before timing repair.
 estimate_parasitics -placement
 repair_design
+
+# HOLD REPAIR BETWEEN clk AND axil_clk
+# The stage's session loads SS and FF together, and in such a session OpenSTA reads the latency of
+# the generated AXI4-Lite clock differently from a session of one corner: on run route-13's first
+# tree, hold at FF of s_axil_rdata[10]'s scan input read -225.4 ps with both corners loaded and
+# -95.4 ps with FF alone, and setup at SS of s_axil_rdata[3] -107.2 ps against +16.1 ps with SS
+# alone (sign-off times one corner a session). Repair in this session padded paths between the
+# two clocks for skew that sign-off does not see: on route-11's top the worst AXI4-Lite setup path
+# (-190.9 ps at sign-off) carried three hold buffers, 400 ps at SS. Paths between clk and
+# axil_clk are left out of the hold repair of this session and of the global-route stage's, and
+# sign-off judges them. This is the flow's own session only, not a constraint of the design; the
+# tree stage's own hold figures (cts_report.txt) leave these paths out as well.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
+set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk]

@@ -185,3 +185,103 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # PINS
 source flow/sas_rx/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# FLOPS FIXED FOR GLOBAL PLACEMENT
+# The event counters' flops are fixed at the plan's place for both global placements, and the
+# place stage frees them once global placement is done (repeaters.tcl). Their logic then gathers
+# round them. The flops take their scan twins here, ahead of the floorplan stage's own swap, which
+# makes new instances and would drop their places (it then finds none left to swap).
+scan_replace_flops
+set block [ord::get_db_block]
+
+# Free places in the rows beside the partitions: a flop is put in the row nearest its target
+# height that has a free place in the given span of x (the east end first) and fewer than the
+# given number of the group's flops. Rows above and below the partitions have no strap of the
+# grid over the channels' rails at this point of the flow, so they are not used.
+proc fix_flops {items west east per_row} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set first_box [[$block findInst [instances_of lane_ingress]] getBBox]
+  set lowest [expr {[$first_box yMin] + round($macro_halo * 1000)}]
+  set highest [expr {[$first_box yMax] - round($macro_halo * 1000)}]
+  set taken_by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $west || [$box xMin] >= $east} continue
+    dict lappend taken_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    if {$row_y < $lowest || $row_y + $row_height > $highest} continue
+    set taken [expr {[dict exists $taken_by_row $row_y] ? [dict get $taken_by_row $row_y] : {}}]
+    lappend rows [list $row_y $row_x $taken 0 [$row getOrient]]
+  }
+  set placed 0
+  foreach item [lsort -integer -index 0 $items] {
+    lassign $item target inst
+    set width [[$inst getMaster] getWidth]
+    set order {}
+    set index 0
+    foreach row $rows {
+      lappend order [list $index [expr {abs([lindex $row 0] + $row_height / 2 - $target)}]]
+      incr index
+    }
+    foreach candidate [lsort -integer -index 1 $order] {
+      set index [lindex $candidate 0]
+      lassign [lindex $rows $index] row_y row_x taken count orient
+      if {$count >= $per_row} continue
+      # East-most free place between the row's cells
+      set x [expr {$row_x + (($east - $width - $row_x) / $site_width) * $site_width}]
+      while {$x >= $west} {
+        set clear 1
+        foreach interval $taken {
+          if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+            set clear 0
+            set x [expr {$row_x + (([lindex $interval 0] - $width - $row_x) / $site_width) * $site_width}]
+            break
+          }
+        }
+        if {$clear} break
+      }
+      if {$x < $west} continue
+      $inst setOrient $orient
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      lset rows $index 2 [concat $taken [list [list $x [expr {$x + $width}]]]]
+      lset rows $index 3 [expr {$count + 1}]
+      incr placed
+      break
+    }
+  }
+  return $placed
+}
+
+# EVENT COUNTERS
+# The plan puts the registers, event counters among them, in the east region, beside the
+# AXI4-Lite pins above it. Left free, each counter's flops stood mostly in the west channel with
+# a few at the east end (runs route-11 and route-13), and in a trial of route-13 with the bank
+# selectors' registers fixed in that channel, counter 8's carry path crossed the strip (-495.8 ps
+# at placement). The counters' flops stand in the rows of the east region's north half, east
+# first, at most four to a row; their one-cycle event pulses come from the partitions' pins.
+set ingress_inst [$block findInst [instances_of lane_ingress]]
+set east_west [expr {[[[$block findInst [lindex [instances_of ctx_bank] end]] getBBox] xMax] + round($macro_halo * 1000)}]
+set east_east [expr {[[$block getCoreArea] xMax]}]
+set counter_flops {}
+set top_y [expr {[[$ingress_inst getBBox] yMax]}]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [regexp $counter_flop_pattern [string map {\\ {}} [$inst getName]]]} {
+    lappend counter_flops [list $top_y $inst]
+  }
+}
+if {[llength $counter_flops] != $counter_flop_count} {
+  error "Event counter flops: [llength $counter_flops] found, $counter_flop_count expected"
+}
+set placed [fix_flops $counter_flops $east_west $east_east 4]
+if {$placed != $counter_flop_count} {
+  error "Event counter flops: $placed of $counter_flop_count placed in the east region"
+}
+puts "Event counter flops fixed in the east region: $placed"

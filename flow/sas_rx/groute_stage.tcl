@@ -89,9 +89,33 @@ report_stage $out/groute_pre_repair_report.txt
 report_corners $out/groute_pre_repair_report.txt
 
 # REPAIR ON THE GLOBAL ROUTES
-# Slew and capacitance on the global routes' parasitics; setup and hold stay with the tree stage's
-# repair ($groute_timing_repair in setup.tcl). The block is then routed afresh, clocks first again.
-repair_design
+# Slew and capacitance on the global routes' parasitics, with a margin: on route-11's top,
+# repaired here without one, sign-off found 1,250 pins over the slew limit at SS on the detailed
+# routes (runs/route11.rst), and the routed top takes no repair of its own. Setup stays with the
+# tree stage's repair ($groute_timing_repair in setup.tcl).
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
+
+# Hold on the global routes' parasitics, at every D and scan input. The tree stage repairs hold
+# in the functional mode, whose case analysis of scan_en disables the scan inputs' arcs, and on
+# placement's estimates: route-11's sign-off found 169 hold misses at FF, 126 D pins fed from
+# partition outputs and 43 scan inputs (runs/route12.rst). The case is lifted here, so that both
+# inputs of every scan flop are timed at the functional clocks, and the scan enable's own paths,
+# which sign-off never times with the enable free, are left out of this repair.
+# Paths between clk and axil_clk stay out of it, as in the tree stage (flow/sas_rx/clock.tcl).
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
+set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk]
+estimate_parasitics -global_routing
+report_worst_slack -min
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $groute_hold_margin -verbose
+set_dont_use $hold_cells
+report_worst_slack -min
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axil_clk]
+unset_path_exceptions -hold -from [get_clocks axil_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 global_connect

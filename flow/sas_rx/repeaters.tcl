@@ -49,6 +49,20 @@ proc sta_pin {iterm} {
   return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# EVENT COUNTERS
+# The event counters' flops, fixed for global placement (floorplan.tcl), are now free for repair
+# and detailed placement.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp $counter_flop_pattern [string map {\\ {}} [$inst getName]]]} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+if {$freed != $counter_flop_count} {
+  error "Event counter flops: $freed freed, $counter_flop_count expected"
+}
+
 # TIMING-DRIVEN PLACEMENT'S BUFFERS
 # Timing-driven global placement buffers the long nets before any repeater stands, and keeps its
 # buffers. On route-4's top 562 of them stood in channel 3, 8 um wide, beside 786 of the planned

@@ -33,6 +33,11 @@ set pin_sides {
 }
 set pin_layers {west M4 east M4 south M5 north M5}
 
+# The event counters' flops, fixed for global placement (floorplan.tcl) and freed after it
+# (repeaters.tcl)
+set counter_flop_pattern {^u_counters\.g_counter\[\d\]\.}
+set counter_flop_count 298
+
 # SCAN
 # Top flops join the twelve chains in order from west to east, ahead of the partition each chain enters.
 set scan_chains 12
@@ -76,6 +81,11 @@ set clock_ndr 0
 # Timing repair on the global routes ran 500 iterations in 10 minutes without moving the worst
 # path (a port budget, -607 ps), so the top keeps the tree stage's repair and goes on.
 set groute_timing_repair 0
+# Margins of the repairs on the global routes (flow/sas_rx/groute_stage.tcl): slew and
+# capacitance in percent of their limits, hold in ps
+set groute_slew_margin 20
+set groute_cap_margin 20
+set groute_hold_margin 15
 # The router's whole schedule, on 8 threads, from a global route without overflow
 set route_passes 64
 set route_threads 8
