@@ -453,6 +453,17 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 0
      - 
      - 
+   * - route-13
+     - e935d90
+     - sas_rx
+     - placement with the counters east, tree, global-route repair, detailed route, finish, sign-off (SIGNOFF FAIL, runs/route13.rst)
+     - -169.6
+     - -17,340
+     - -22.0
+     - 0
+     - 0
+     - 32,540
+     - 5,680
 
 Records:
 
@@ -482,6 +493,10 @@ Records:
 - `route-12 <route12.rst>`_, an ECO on route-11's routed top (slew, port register clocks, hold
   at D pins and scan inputs): the changed nets' route stopped on DRT-1231, and the whole top
   routed again was worse; not taken.
+- `route-13 <route13.rst>`_, the top placed, clocked and repaired again: the event counters in
+  the east region, hold repair between ``clk`` and ``axil_clk`` left out of the two-corner
+  sessions, repair on the global routes with margins and at scan inputs, and trials of the bank
+  selectors' registers in the west channel; sign-off setup -169.6 ps (from -497.1 ps).
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.

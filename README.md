@@ -12,15 +12,16 @@ the north edge for firmware. The block is a top level over two hardened partitio
 The design is **not signed off**. Both partitions are **SIGNOFF PASS**: `ctx_bank` (route-6's
 layout, signed off again on this machine in route-8 and route-10: setup +133.8 ps at SS, hold
 +5.4 ps at FF) and `lane_ingress` (route-7's figures, signed off again in route-9 and route-10:
-setup +11.5 ps, hold +5.8 ps). The top of run route-11 (commits 9ae33ea, 3a2f0e7 and 1325968:
-the partitions' pin openings at the wide-metal spacing, the supply grid above M6 restacked, the
-`scan_out` nets renamed after the route's parasitics are read) routes with no marker and its
-sign-off reads **SIGNOFF FAIL**: LVS, structure and routing now pass, and the misses are setup
--497.1 ps at SS, hold -26.6 ps at FF, 1,250 slew misses, port register skew 51.1 ps against 50,
-and IR drop 10.0% on VDD and 10.3% on VSS against 2% (28.9% in route-10; `runs/route11.rst`).
-Every miss stands in `signoff/pending` with its figure and cause (see Status and `runs/`).
+setup +11.5 ps, hold +5.8 ps). The top of run route-13 (commit e935d90: the event counters placed
+in the east region, hold repair between `clk` and `axil_clk` left out of the flow's two-corner
+sessions, and repair on the global routes with a slew margin and hold at scan inputs) routes with
+no marker and its sign-off reads **SIGNOFF FAIL** on the setup, hold, slew and IR rows of
+`signoff/pending` and on the clocks row, which that run found closed (port register skew now
+passes) and which was then removed: setup -169.6 ps at SS (route-11: -497.1 ps), hold -19.1 ps
+at FF (-26.6 ps), 340 slew misses (1,250), IR drop 10.0% on VDD and 10.2% on VSS against 2%
+(`runs/route13.rst`). Every miss stands in `signoff/pending` with its figure and cause (see Status and `runs/`).
 
-![Routed top level of run route-11, the ingress at the west end and the four banks east of it](runs/sas_rx_small.png)
+![Routed top level of run route-13, the ingress at the west end and the four banks east of it](runs/sas_rx_small.png)
 
 ## Targets and results
 
@@ -28,18 +29,18 @@ Every miss stands in `signoff/pending` with its figure and cause (see Status and
 |---|---|---|---|
 | data frames, four lanes at full rate | one 1,024-byte frame per 110 cycles at most | 109.58 cycles (the lanes' own rate) | bench `test=workload` |
 | data frames, every frame on one bank | 66 cycles a frame at most | 66.00 cycles | bench `test=one_bank` |
-| lane buffer read to staging write | 6 cycles at most | 4 cycles in the bench; 4 register stages in flat timing (route-11's routed top), worst stage setup -651.1 ps at SS (lane 1's output register into bank 3's selector register) | LATENCY register, every bench run; `make check-flat-timing`, runs/route11.rst |
-| request to grant at a lane | 4 cycles at most | 4 cycles in the bench (2 with no context request waiting); 2 register stages in flat timing (route-11), worst stage setup -31.0 ps at SS | as above |
-| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +133.8 ps (route-6), lane_ingress +11.5 ps (route-7); sas_rx -497.1 ps (route-11, 932 endpoints); flat -651.1 ps (route-11) | sign-off, runs route-11, route-7 and route-6; flat timing |
-| hold at FF | no negative slack | ctx_bank +5.4 ps (route-6), lane_ingress +5.8 ps (route-7); sas_rx -26.6 ps (route-11, 169 endpoints); flat -26.6 ps (route-11) | sign-off, runs route-11, route-7 and route-6; flat timing |
-| size | about 110,000 placed cells, 32 macros | 126,559 placed cells without taps or fill (route stage reports: top 33,832 in route-11, ingress 24,851, each bank 16,969), 32 macros | route reports, runs route-11, route-8 and route-9 |
-| SLVT share | 25% of cells a level at most | ctx_bank 0.02%, lane_ingress 0.08% (route-6), sas_rx 0.28% (route-11) | check_layout, runs route-11 and route-6 |
+| lane buffer read to staging write | 6 cycles at most | 4 cycles in the bench; 4 register stages in flat timing (route-13's routed top), worst stage setup -380.7 ps at SS (lane 1's valid register into bank 3's selector register) | LATENCY register, every bench run; `make check-flat-timing`, runs/route13.rst |
+| request to grant at a lane | 4 cycles at most | 4 cycles in the bench (2 with no context request waiting); 2 register stages in flat timing (route-13), worst stage setup +79.1 ps at SS | as above |
+| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +133.8 ps (route-6), lane_ingress +11.5 ps (route-7); sas_rx -169.6 ps (route-13, 569 endpoints); flat -380.7 ps (route-13) | sign-off, runs route-13, route-7 and route-6; flat timing |
+| hold at FF | no negative slack | ctx_bank +5.4 ps (route-6), lane_ingress +5.8 ps (route-7); sas_rx -19.1 ps (route-13, 37 endpoints in func; -30.5 ps at 57 in shift); flat -19.1 ps (route-13) | sign-off, runs route-13, route-7 and route-6; flat timing |
+| size | about 110,000 placed cells, 32 macros | 125,267 placed cells without taps or fill (route stage reports: top 32,540 in route-13, ingress 24,851, each bank 16,969), 32 macros | route reports, runs route-13, route-8 and route-9 |
+| SLVT share | 25% of cells a level at most | ctx_bank 0.02%, lane_ingress 0.08% (route-6), sas_rx 0.12% (route-13) | check_layout, runs route-13 and route-6 |
 | utilization after routing | ingress 54%, bank 52% | bank 50.51%, ingress 49.45% at the new outlines (route-6); fill cells left out | check_layout, run route-6 |
 | outline | about 4.5:1; ingress at most 13,400 um2, bank 15,600, top 97,000 | top 667.494 x 145.260 um, 4.6:1, 96,960 um2; ingress 99.846 x 134.190 um (13,398 um2), bank 116.208 x 134.190 um (15,594 um2) from run route-4 | floorplan |
-| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65% (route-6), lane_ingress 0.42% (route-7), worse rail; sas_rx 10.04% (VDD) and 10.27% (VSS) on route-11's routed top (28.94% and 27.81% in route-10), worst at the ingress's supply points | sign-off, runs route-11, route-10, route-7 and route-6 |
-| reserved M7 tracks | no top route on them | 0 of 45,836 top signal shapes and 0 of 134,928 supply shapes on M7 and its V6 and V7 cuts touch a reserved track, read from route-11's routed DEF | check_layout, run route-11 |
+| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65% (route-6), lane_ingress 0.42% (route-7), worse rail; sas_rx 10.01% (VDD) and 10.24% (VSS) on route-13's routed top (route-11: 10.04% and 10.27%; route-10: 28.94% and 27.81%), worst at the ingress's supply points | sign-off, runs route-13, route-11, route-10, route-7 and route-6 |
+| reserved M7 tracks | no top route on them | 0 of 15,627 top signal shapes and 0 of 134,928 supply shapes on M7 and its V6 and V7 cuts touch a reserved track, read from route-13's routed DEF | check_layout, run route-13 |
 | coverage | 90% of lines and branches | ctx_bank and lane_ingress 100%, sas_rx 99.8% of lines and branches | CI |
-| sign-off | SIGNOFF PASS at every level | ctx_bank: SIGNOFF PASS (route-6 layout; 28 passed, again in route-8 and route-10); lane_ingress: SIGNOFF PASS (route-7 layout; 28 passed, again in route-9); sas_rx: SIGNOFF FAIL on route-11's routed top (routing, lvs and structure now pass) | runs/route11.rst, runs/route10.rst, runs/route7.rst, runs/route6.rst, runs/signoff.csv |
+| sign-off | SIGNOFF PASS at every level | ctx_bank: SIGNOFF PASS (route-6 layout; 28 passed, again in route-8 and route-10); lane_ingress: SIGNOFF PASS (route-7 layout; 28 passed, again in route-9); sas_rx: SIGNOFF FAIL on route-13's routed top (slack, electrical and ir open in `signoff/pending`; clocks now passes) | runs/route13.rst, runs/route11.rst, runs/route10.rst, runs/route7.rst, runs/route6.rst, runs/signoff.csv |
 
 The bench figures rest on the RTL with the platform's typical-only memory models and are cycle
 counts, so they do not depend on the corner. Slack figures that touch a memory are estimates,
@@ -60,17 +61,19 @@ Done:
 - The project's own checks (scan shift, four-state reset, flat timing, layout targets), each with
   a bad input that it must reject, run on the layouts of route-3 (results below).
 
-Own checks on route-11's routed top (`runs/route11.rst`):
-- Layout targets: reserved M7 tracks pass (0 of 45,836 signal and 0 of 134,928 supply shapes and
-  cuts), M6 demand over every partition passes against the bus plan, SLVT 0.28% passes; region
-  utilization fails in the west channel (84.4%) and east region (57.4%) against 52%, register skew
-  at SS fails (115.3 ps on `clk`, 124.7 ps on `axil_clk`, against the project's 80 ps), and the
-  pin band fails on 7 of 2,673 shapes (M5 pieces of two nets at the ingress's north edge, in the
-  band of neighbouring pins; sign-off's LVS trace found no short there).
+Own checks on route-13's routed top (`runs/route13.rst`):
+- Layout targets: reserved M7 tracks pass (0 of 15,627 signal and 0 of 134,928 supply shapes and
+  cuts), M6 demand over every partition passes against the bus plan, SLVT 0.12% passes, the pin
+  band passes (0 of 2,656 shapes; route-11: 7); region utilization fails in the west channel
+  (70.1%; route-11: 84.4%) and east region (61.6%; 57.4%) against 52%, and register skew on
+  `clk` at SS fails (112.4 ps against the project's 80 ps; `axil_clk` 14.1 ps passes, route-11:
+  124.7 ps).
 - Scan shift: passes on the layout's own netlist (12 chains, 28,635 scan flops).
-- Four-state reset: passes on the RTL and on that netlist (0 unknown).
-- Flat timing: FAIL in every session (func SS setup -651.1 ps, FF hold -26.6 ps), with both
-  latencies found as register stages, 4 of 6 and 2 of 4 cycles.
+- Four-state reset: passes (0 unknown).
+- Flat timing: FAIL (func SS setup -380.7 ps, route-11: -651.1 ps; FF hold -19.1 ps; shift FF
+  hold -22.7 ps), with both latencies found as register stages, 4 of 6 and 2 of 4 cycles.
+
+Own checks on route-11's routed top (`runs/route11.rst`), not run again on route-13's:
 - Bus measurement (`make measure-buses`): 38 rows, 27 with bits over their budget, the worst the
   lane data (1,342 ps against 450) from the west channel's detours; the bus plan's measured
   section carries these figures (`make bus-tables`); budgets not changed, since the top is not
@@ -107,18 +110,20 @@ Open:
   stays in the placement, which leaves 85 memory inputs driven from the far side of their lane
   buffer (the router reached 84 of them cleanly). Drivers held to their memory's pin side at
   placement would remove the cause; not yet run, since the ingress's flow does not fit a session.
-- The top (route-11's routed top, `runs/route11.rst`): setup -497.1 ps at SS, from signal nets
-  that detour round the ingress at global route where the west channel's vertical demand (the
-  ingress's lane pins at y 76 to 138 um, the banks' input pins at y 16 to 51 um) fills it, and the
-  repair buffers on those detours; placement holds, the ingress's pin band and the counters in
-  channel 2 did not close it (routes 6 to 10). Slew (1,250 pins) and hold (169 endpoints at FF)
-  wait for an ECO on the routed top: route-10's trial of a route of the changed nets went as a
-  whole route and was stopped; route-11's trial of a slew repair followed by a whole-top route is
-  in `runs/route11.rst`. Route-12's ECO (slew, port register clocks, hold at D pins and at scan
-  inputs, `runs/route12.rst`) could not route its changed nets alone (DRT-1231 on untouched nets,
-  three attempts); routed again as a whole, the top read setup -905.5 ps, 995 slew misses and
-  hold -61.2 ps in the flow's timer, so it was not taken and route-11 stays the top of record. IR drop 10.0%: what is left lies at the partitions' supply points, where
-  sign-off draws each partition's power, and midway between the two bump rows.
+- The top (route-13's routed top, `runs/route13.rst`): setup -169.6 ps at SS (569 endpoints),
+  the ingress's event pulses into the event counters, which now stand in the east region with the
+  registers, and lane valid into the bus registers of selectors 2 and 3, which placement leaves in
+  channels 2 and 3 and beyond. Three placements of those registers in the west channel were tried
+  in route-13 and failed for congestion or placement (16,144 overflow; global placement not
+  converging; a global route that did not end in the time); an RTL pipeline station on the event
+  pulses, or the selectors moved along the strip as the review suggests, is the next step. Hold
+  -19.1 ps at FF (37 endpoints, paths from `axil_clk` to `clk` that the flow leaves out of its
+  repair, since its two-corner sessions misread the generated clock's latency) and -30.5 ps in
+  shift; slew 340 pins, the routed top still without a repair of its own (route-12's ECO could
+  not route its changed nets alone). IR drop 10.0%: what is left lies at the partitions' supply
+  points, where sign-off draws each partition's power, and midway between the two bump rows.
+  Route-11's layout, the previous top of record, is described in `runs/route11.rst` and
+  `runs/route12.rst`.
 - Run time: the ingress's route stage (3 h 46 min in route-5; 2 h 16 min in route-8 on another
   machine) and its whole-block ECO route (4 h 11 min in route-6) do not fit one session together,
   so an empty-build `make signoff` cannot end inside one; the ingress's routing time is to be
