@@ -154,8 +154,14 @@ sign-off's folder:
   under the pending row"); the row was removed after the run.
 - ``ir``: 10.01% on VDD, 10.24% on VSS against 2% (route-11: 10.04%, 10.27%); the grid did not
   change.
-- ``lvs``, ``structure``, ``equiv``, ``crossings``, ``parasitics``, ``corners``, ``bench``,
-  ``mutants``, ``gatesim`` and the other groups reported before this record was written pass.
+- ``macros``: open as before (the partitions' routing views without their M5 obstruction).
+- Verdict: ``SIGNOFF FAIL sas_rx (not signed off): 24 passed; failed: clocks; open: macros, ir,
+  slack, electrical``. Passing: ``lvs``, ``drc`` (3,309 s), ``routing``, ``structure``,
+  ``equiv``, ``crossings``, ``parasitics``, ``corners``, ``power`` (242.26 mW with the
+  partitions' own runs), ``levels``, ``bench``, ``mutants``, ``gatesim`` and the rest.
+  ``runs/signoff.csv`` carries this run's figures.
+- With the clocks row removed, ``signoff run signoff/sas_rx.toml --only clocks`` in a folder of
+  its own: ``PASS clocks 13 of 13 items passed`` (SIGNOFF PARTIAL, as any partial run reads).
 
 Own checks on this layout
 -------------------------
@@ -174,9 +180,13 @@ Own checks on this layout
   cycles, worst stage -380.7 ps (c1 to c2 of lane 1 and bank 3); grant 2 of 4 cycles, worst stage
   +79.1 ps.
 
-Not run on this layout: the bus measurement (``make measure-buses``) and the hand-off views and
-their read-back (``make handoff``); the figures of route-11 stand in the bus plan and
-``runs/handoff.rst``.
+- ``make handoff``: the top's views made again from this layout (LEF and Liberty at SS, TT and FF,
+  one corner a session), and all 24 read-back sessions pass (LEF and Liberty in OpenROAD, each
+  level's netlist with its SPEF and each mode's SDC in OpenSTA at SS, TT and FF, the GDS in
+  KLayout).
+
+Not run on this layout: the bus measurement (``make measure-buses``); route-11's figures stand in
+the bus plan.
 
 Still open
 ----------

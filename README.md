@@ -15,9 +15,10 @@ layout, signed off again on this machine in route-8 and route-10: setup +133.8 p
 setup +11.5 ps, hold +5.8 ps). The top of run route-13 (commit e935d90: the event counters placed
 in the east region, hold repair between `clk` and `axil_clk` left out of the flow's two-corner
 sessions, and repair on the global routes with a slew margin and hold at scan inputs) routes with
-no marker and its sign-off reads **SIGNOFF FAIL** on the setup, hold, slew and IR rows of
-`signoff/pending` and on the clocks row, which that run found closed (port register skew now
-passes) and which was then removed: setup -169.6 ps at SS (route-11: -497.1 ps), hold -19.1 ps
+no marker and its sign-off reads **SIGNOFF FAIL** (24 groups passed; slack, electrical, ir and
+macros open under `signoff/pending`; clocks failed only because its pending row was still listed
+though every item passed, and the row was then removed: a run of `clocks` alone then passed, 13
+of 13 items). Its figures: setup -169.6 ps at SS (route-11: -497.1 ps), hold -19.1 ps
 at FF (-26.6 ps), 340 slew misses (1,250), IR drop 10.0% on VDD and 10.2% on VSS against 2%
 (`runs/route13.rst`). Every miss stands in `signoff/pending` with its figure and cause (see Status and `runs/`).
 
@@ -72,15 +73,13 @@ Own checks on route-13's routed top (`runs/route13.rst`):
 - Four-state reset: passes (0 unknown).
 - Flat timing: FAIL (func SS setup -380.7 ps, route-11: -651.1 ps; FF hold -19.1 ps; shift FF
   hold -22.7 ps), with both latencies found as register stages, 4 of 6 and 2 of 4 cycles.
+- Hand-off read-back (`make handoff`, the top's views made again from this layout): all 24
+  sessions pass.
 
-Own checks on route-11's routed top (`runs/route11.rst`), not run again on route-13's:
-- Bus measurement (`make measure-buses`): 38 rows, 27 with bits over their budget, the worst the
-  lane data (1,342 ps against 450) from the west channel's detours; the bus plan's measured
-  section carries these figures (`make bus-tables`); budgets not changed, since the top is not
-  closed.
-- Hand-off read-back (`make handoff`): all 24 sessions pass (LEF and Liberty in OpenROAD, each
-  level's netlist with its SPEF and each mode's SDC in OpenSTA at SS, TT and FF, the GDS in
-  KLayout).
+Bus measurement on route-11's routed top (`runs/route11.rst`), not run again on route-13's:
+`make measure-buses` gave 38 rows, 27 with bits over their budget, the worst the lane data
+(1,342 ps against 450) from the west channel's detours; the bus plan's measured section carries
+these figures (`make bus-tables`); budgets not changed, since the top is not closed.
 
 Own checks on the layouts of run route-3:
 - Scan shift through every chain: passes at ctx_bank (2 chains) and lane_ingress (4 chains). At
