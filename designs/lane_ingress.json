@@ -79,7 +79,9 @@
       "+test=context",
       "+test=throttle",
       "+test=events",
-      "+test=resets"
+      "+test=resets",
+      "+test=tag_range",
+      "+test=reset_aw"
     ],
     "instance": "dut.u_ingress"
   },

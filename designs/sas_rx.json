@@ -90,7 +90,9 @@
       "+test=context",
       "+test=throttle",
       "+test=events",
-      "+test=resets"
+      "+test=resets",
+      "+test=tag_range",
+      "+test=reset_aw"
     ]
   },
   "spec": "doc/specification.rst",

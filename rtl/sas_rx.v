@@ -1,6 +1,6 @@
 // SAS receive transport engine: lane ingress, crossbar, four context banks and the write merger.
 module sas_rx #(
-  parameter TAGS_PER_BANK = 512   // must equal the default of ctx_bank, which is built without override
+  parameter TAGS_PER_BANK = 512   // passed to every unit and bank; the hardened ctx_bank is built at this default
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -278,7 +278,9 @@ module sas_rx #(
   wire [3:0]   ev_slot_error;
   wire [15:0]  lat_stage_max;
 
-  ctx_bank u_bank0 (
+  ctx_bank #(
+    .TAGS_PER_BANK (TAGS_PER_BANK)
+  ) u_bank0 (
     .clk            (clk),
     .rst_n          (bank_rst_n[0]),
     .scan_en        (scan_en),
@@ -309,7 +311,9 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[3:0])
   );
 
-  ctx_bank u_bank1 (
+  ctx_bank #(
+    .TAGS_PER_BANK (TAGS_PER_BANK)
+  ) u_bank1 (
     .clk            (clk),
     .rst_n          (bank_rst_n[1]),
     .scan_en        (scan_en),
@@ -340,7 +344,9 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[7:4])
   );
 
-  ctx_bank u_bank2 (
+  ctx_bank #(
+    .TAGS_PER_BANK (TAGS_PER_BANK)
+  ) u_bank2 (
     .clk            (clk),
     .rst_n          (bank_rst_n[2]),
     .scan_en        (scan_en),
@@ -371,7 +377,9 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[11:8])
   );
 
-  ctx_bank u_bank3 (
+  ctx_bank #(
+    .TAGS_PER_BANK (TAGS_PER_BANK)
+  ) u_bank3 (
     .clk            (clk),
     .rst_n          (bank_rst_n[3]),
     .scan_en        (scan_en),
@@ -411,6 +419,12 @@ module sas_rx #(
   // The completion port closes and opens with the others
   wire cpl_ready_open = cpl_ready & ports_open[1];
 
+  // The merger grants a burst, and so loads an AW, only while the rst_n port
+  // is high and the east ports are open: a grant in the cycle whose edge
+  // samples rst_n low would present its AW after that edge, and the merger's
+  // own reset copy falls two edges later.
+  wire grant_open = rst_n & ports_open[1];
+
   assign cpl_valid = cpl_valid_merger & ports_open[1];
 
   top_write_merger #(
@@ -419,6 +433,7 @@ module sas_rx #(
     .clk            (clk),
     .rst_n          (top_rst_n[MERGER_REGION]),
     .marks_rst_n    (top_rst_n[MARKS_REGION]),
+    .grant_open     (grant_open),
     .m_axi_aresetn  (m_axi_aresetn),
     .axi_rst_n      (axi_rst_n),
     .scan_en        (scan_en),

@@ -6,6 +6,7 @@ module top_write_channel (
   input  wire         axi_rst_n,       // registered m_axi_aresetn
   input  wire         core_rst_n,      // stretched top reset
   input  wire         address_push,
+  input  wire         address_load,    // address_push, or a grant held back by the rst_n port
   input  wire [63:0]  address,
   input  wire [7:0]   length,
   input  wire [1:0]   address_id,
@@ -75,7 +76,7 @@ module top_write_channel (
 
   clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (address_push),
+    .enable      (address_load),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );

@@ -5,6 +5,7 @@ module top_write_merger #(
   input  wire         clk,
   input  wire         rst_n,            // stretched top reset
   input  wire         marks_rst_n,      // stretched top reset, copy for the error marks
+  input  wire         grant_open,       // rst_n port high and east ports open
   input  wire         m_axi_aresetn,
   input  wire         axi_rst_n,        // registered m_axi_aresetn
   input  wire         scan_en,
@@ -52,6 +53,7 @@ module top_write_merger #(
   wire [9:0]   push_tag;
   wire [31:0]  push_info;
   wire         address_push;
+  wire         address_load;
   wire [63:0]  address;
   wire [7:0]   length;
   wire [1:0]   address_id;
@@ -101,6 +103,7 @@ module top_write_merger #(
   ) u_request (
     .clk                (clk),
     .rst_n              (rst_n),
+    .grant_open         (grant_open),
     .axi_up             (axi_rst_n),
     .request            (wr_req),
     .request_completion (wr_cpl),
@@ -122,6 +125,7 @@ module top_write_merger #(
     .push_tag           (push_tag),
     .push_info          (push_info),
     .address_push       (address_push),
+    .address_load       (address_load),
     .address            (address),
     .length             (length),
     .address_id         (address_id),
@@ -155,6 +159,7 @@ module top_write_merger #(
     .axi_rst_n      (axi_rst_n),
     .core_rst_n     (rst_n),
     .address_push   (address_push),
+    .address_load   (address_load),
     .address        (address),
     .length         (length),
     .address_id     (address_id),

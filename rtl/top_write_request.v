@@ -4,6 +4,7 @@ module top_write_request #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         grant_open,          // rst_n port high and east ports open
   input  wire         axi_up,              // AXI master out of reset
   input  wire [3:0]   request,             // wr_req
   input  wire [3:0]   request_completion,  // wr_cpl
@@ -25,6 +26,7 @@ module top_write_request #(
   output wire [9:0]   push_tag,
   output wire [31:0]  push_info,
   output wire         address_push,
+  output wire         address_load,        // address registers' enable
   output wire [63:0]  address,
   output wire [7:0]   length,
   output wire [1:0]   address_id,
@@ -119,8 +121,14 @@ module top_write_request #(
 
   wire burst_granted = |burst_push;
 
-  // Bursts granted while the AXI master is in reset are never issued
-  assign address_push = burst_granted & axi_up;
+  // Bursts granted while the AXI master is in reset are never issued. Nor is
+  // one granted from the cycle in which the rst_n port is low until this
+  // reset acts (grant_open low), so no AW is presented after the edge that
+  // samples rst_n low. Such a grant is cleared with the rest of the merger
+  // two edges later. The address registers may still load, since a grant
+  // needs m_axi_awvalid low, which keeps the late port term off their gate.
+  assign address_push = burst_granted & axi_up & grant_open;
+  assign address_load = burst_granted & axi_up;
   assign address = address_select;
   assign length = length_select;
   assign address_id = pick_index;

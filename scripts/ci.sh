@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off function groups at every level, the flow through global placement of
-# ctx_bank, early constraint checks at every level and the floorplan check.
+# Landing checks: sign-off function groups at every level, the bench at 256 and 1,024 tags per
+# bank, the flow through global placement of ctx_bank, early constraint checks at every level and
+# the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -41,6 +42,8 @@ for level in ctx_bank lane_ingress sas_rx; do
   step "function-$level" signoff_step "function-$level" signoff/$level.toml \
     --only "$FUNCTION_CHECKS" -j "$jobs" --out build/signoff/ci-function-$level
 done
+
+step "tag-range" make check-tag-range
 
 step "flow-ctx_bank" make ci-flow
 

@@ -21,6 +21,8 @@ runs = [
     "+test=throttle",
     "+test=events",
     "+test=resets",
+    "+test=tag_range",
+    "+test=reset_aw",
 ]
 
 

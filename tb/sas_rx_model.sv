@@ -1,7 +1,11 @@
+`ifndef SAS_RX_TAGS_PER_BANK
+`define SAS_RX_TAGS_PER_BANK 512
+`endif
+
 package sas_rx_model_pkg;
 
   // SIZES
-  localparam int TAGS_PER_BANK = 512;
+  localparam int TAGS_PER_BANK = `SAS_RX_TAGS_PER_BANK;
   localparam int TAG_LIMIT = 4 * TAGS_PER_BANK;
   localparam int MAX_FRAME_DWORDS = 263;
   localparam int MAX_DATA_BYTES = 1024;

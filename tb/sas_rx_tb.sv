@@ -77,7 +77,15 @@ module sas_rx_tb;
   wire [31:0] s_axil_rdata;
   wire [1:0] s_axil_rresp;
 
+  // The parameter is set only in builds for another tag count, because the sign-off bench must
+  // take the design with its defaults.
+`ifdef SAS_RX_TAGS_OVERRIDE
+  sas_rx #(
+    .TAGS_PER_BANK (TAGS_PER_BANK)
+  ) dut (
+`else
   sas_rx dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .axil_clken     (axil_clken),
@@ -277,6 +285,13 @@ module sas_rx_tb;
       $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
+  // The verdict is printed before the assertion, since a failed assertion ends a Verilator run at once.
+  function automatic void stop_now(string text);
+    fail(text);
+    finish_with_verdict();
+    $error("%s", text);
+  endfunction
+
   function automatic void collect_errors();
     while (model.errors.size() > 0)
       fail(model.errors.pop_front());
@@ -463,8 +478,8 @@ module sas_rx_tb;
     if (m_axi_awvalid && (!p_awvalid || p_awready)) begin
       awvalid_since = cycle;
       if (m_axi_aresetn && !maxi_low_before && core_reset_at(cycle, 1))
-        fail($sformatf("new AW (ID %0d, address %h) presented %0d cycles after rst_n was sampled low", m_axi_awid, m_axi_awaddr,
-                       cycle - core_fall));
+        stop_now($sformatf("new AW (ID %0d, address %h) presented %0d cycles after rst_n was sampled low at %0d", m_axi_awid,
+                           m_axi_awaddr, cycle - core_fall, core_fall));
     end
 
     // a burst's first W beat is never presented before its AW
@@ -1465,6 +1480,8 @@ module sas_rx_tb;
     part_names[37] = "buffer_limit";
     part_names[38] = "latency_max";
     part_names[39] = "reset_held_address";
+    part_names[40] = "tag_range";
+    part_names[41] = "reset_aw";
     case (test)
       "workload": run_parts = '{1, 2};
       "one_bank": run_parts = '{3, 4};
@@ -1475,6 +1492,8 @@ module sas_rx_tb;
       "throttle": run_parts = '{17, 18, 13, 36, 37};
       "events": run_parts = '{19, 30, 20};
       "resets": run_parts = '{21, 22, 23, 28, 29, 16, 34, 39};
+      "tag_range": run_parts = '{40};
+      "reset_aw": run_parts = '{41};
       default: begin
         foreach (part_names[i])
           if (part_names[i] == test)
@@ -1883,6 +1902,20 @@ module sas_rx_tb;
     forever begin
       wait (part_now == 39);
       part_reset_held_address();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 40);
+      part_tag_range();
+      part_now = 0;
+    end
+
+  initial
+    forever begin
+      wait (part_now == 41);
+      part_reset_aw();
       part_now = 0;
     end
 

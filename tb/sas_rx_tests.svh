@@ -2664,3 +2664,200 @@
     end
     wait_quiet("the bursts held across rst_n");
   endtask
+
+  // TAG INDEXES ON BOTH SIDES OF TAGS_PER_BANK
+  // A completion carries only tag bits [11:0], so an index is sampled only where no other index of the
+  // run shares its low ten bits.
+  function automatic void add_index(ref int indexes [$], input int index);
+    foreach (indexes[i])
+      if (indexes[i] % 1024 == index % 1024)
+        return;
+    indexes.push_back(index);
+  endfunction
+
+  task automatic part_tag_range();
+    command cmds [$];
+    int lengths [$];
+    bit whole [$];
+    int indexes [$];
+    bit [31:0] unknown_before;
+    int in_range;
+    int out_of_range;
+    int mark;
+    set_lane_rate(5);
+    b_min = 2;
+    b_max = 20;
+    settle(50);
+    mark = cpl_log_value.size();
+    unknown_before = model.counters[CNT_UNKNOWN_TAGS];
+    in_range = 0;
+    out_of_range = 0;
+
+    // loads below the limit, at it, up to index 1,023 and beyond
+    for (int bank = 0; bank < 4; bank++) begin
+      indexes.delete();
+      add_index(indexes, TAGS_PER_BANK - 1);
+      add_index(indexes, TAGS_PER_BANK - 2);
+      add_index(indexes, TAGS_PER_BANK / 2);
+      add_index(indexes, TAGS_PER_BANK / 2 - 1);
+      add_index(indexes, fresh(bank));
+      add_index(indexes, fresh(bank));
+      add_index(indexes, TAGS_PER_BANK);
+      add_index(indexes, TAGS_PER_BANK + 1);
+      add_index(indexes, 1023);
+      if (TAGS_PER_BANK + 2 < 1023) begin
+        add_index(indexes, random.range(TAGS_PER_BANK + 2, 1022));
+        add_index(indexes, random.range(TAGS_PER_BANK + 2, 1022));
+      end
+      add_index(indexes, random.range(1024, 2047));
+      add_index(indexes, random.range(2048, 16383));
+      foreach (indexes[q]) begin
+        command c;
+        int code;
+        int size;
+        int length;
+        code = random.below(5);
+        size = 64 << code;
+        length = random.range(1, (size < 256) ? size : 256);
+        whole.push_back(random.chance(50));
+        c = new_command(bank, indexes[q], code, whole[$] ? length : length + random.range(1, 2 * size),
+                        random_base(random.chance(50)));
+        void'(load(c));
+        cmds.push_back(c);
+        lengths.push_back(length);
+      end
+    end
+    settle(LOAD_MARGIN);
+
+    // one good frame for each tag
+    foreach (cmds[q]) begin
+      if (int'(cmds[q].tag[15:2]) < TAGS_PER_BANK) begin
+        send(random.below(4), data_frame(cmds[q], 0, lengths[q]));
+        in_range++;
+      end else begin
+        send(random.below(4), raw_data_frame(cmds[q].tag, 0, lengths[q]));
+        out_of_range++;
+      end
+    end
+    settle(100);
+
+    // the first RETIRE ends a short command, the second finds no context
+    foreach (cmds[q])
+      void'(retire(cmds[q].tag));
+    settle(100);
+    foreach (cmds[q])
+      void'(retire(cmds[q].tag));
+    settle(100);
+    wait_quiet("the tag range", 20000);
+
+    foreach (cmds[q]) begin
+      string what;
+      what = $sformatf("index %0d of bank %0d with %0d tags per bank", int'(cmds[q].tag[15:2]), int'(cmds[q].tag[1:0]),
+                       TAGS_PER_BANK);
+      if (int'(cmds[q].tag[15:2]) >= TAGS_PER_BANK)
+        expect_log(mark, cmds[q].tag[11:0], '{STATUS_LOAD_REFUSED, STATUS_LOAD_REFUSED, STATUS_LOAD_REFUSED}, '{0, 0, 0}, what);
+      else if (whole[q])
+        expect_log(mark, cmds[q].tag[11:0], '{STATUS_OK, STATUS_NO_CONTEXT, STATUS_NO_CONTEXT}, '{lengths[q], 0, 0}, what);
+      else
+        expect_log(mark, cmds[q].tag[11:0], '{STATUS_RETIRED, STATUS_NO_CONTEXT}, '{lengths[q], 0}, what);
+    end
+    if (in_range == 0 || out_of_range == 0)
+      fail($sformatf("the tag range has %0d indexes in range and %0d out of range", in_range, out_of_range));
+    if (model.counters[CNT_UNKNOWN_TAGS] - unknown_before != 32'(out_of_range))
+      fail($sformatf("the model counts %0d unknown tags for %0d frames out of range",
+                     model.counters[CNT_UNKNOWN_TAGS] - unknown_before, out_of_range));
+    check_counters("tag range");
+  endtask
+
+  // RST_N SAMPLED LOW AROUND THE GRANTS OF A FRAME'S BURSTS
+  // In each trial the edge at the end of cycle t + offset samples rst_n low, t being the cycle that takes
+  // the frame's CRC dword. On an idle block the first burst is granted in cycle t + 16, and the second
+  // burst of a frame split at 4 KB nine cycles later.
+  localparam int RESET_AW_FIRST = 10;
+
+  task automatic part_reset_aw();
+    int banks [4] = '{0, 1, 3, 2};
+    int lanes [4] = '{2, 0, 1, 3};
+    int last_offsets [4] = '{24, 24, 30, 24};
+    command c;
+    set_lane_rate(5);
+    aw_percent = 100;
+    w_percent = 100;
+    b_min = 2;
+    b_max = 20;
+    settle(50);
+    for (int setup = 0; setup < 4; setup++) begin
+      bit early_aw;
+      bit late_aw;
+      early_aw = 0;
+      late_aw = 0;
+      for (int offset = RESET_AW_FIRST; offset <= last_offsets[setup]; offset++) begin
+        frame f;
+        bit [63:0] base;
+        longint taken;
+        longint first;
+        int presented;
+
+        // aligned, unaligned in one burst, and two bursts across a 4 KB boundary
+        case (setup)
+          1: begin
+            base = random_base(0);
+            base[11:10] = 2'b00;
+          end
+          2: base = random_base(1) + 64'd4096 - 64'd128;
+          default: base = random_base(1);
+        endcase
+        c = new_command(banks[setup], 4, 2, 1024, base);
+        void'(load(c));
+        f = data_frame(c, 0, 256);
+        send(lanes[setup], f);
+        wait_sent(f);
+        taken = f.sent_cycle;
+        if (cycle > taken + offset - 2) begin
+          fail($sformatf("the reset for offset %0d comes too late", offset));
+          return;
+        end
+        wait_cycles(int'(taken + offset - 2 - cycle));
+        pulse_core_reset(1 + (offset + setup) % 3, first);
+        wait_quiet($sformatf("bank %0d after rst_n at offset %0d", banks[setup], offset), 20000);
+        if (core_fall != taken + offset)
+          fail($sformatf("rst_n was sampled low %0d cycles after the CRC dword, not %0d", core_fall - taken, offset));
+
+        // every burst presented before that edge went out whole, and no other
+        presented = 0;
+        if (f.writes == null) begin
+          fail($sformatf("the frame of bank %0d for offset %0d was not accepted", banks[setup], offset));
+          return;
+        end
+        foreach (f.writes.bursts[i]) begin
+          burst b;
+          b = f.writes.bursts[i];
+          if (!b.seen)
+            continue;
+          presented++;
+          if (b.aw_cycle > core_fall)
+            fail($sformatf("AW of the burst at %h taken %0d cycles after rst_n was sampled low", b.addr, b.aw_cycle - core_fall));
+          if (!b.w_done)
+            fail($sformatf("the burst at %h, presented before rst_n was sampled low, ended after %0d of %0d beats", b.addr,
+                           b.beats, b.len + 1));
+        end
+        if (verbose)
+          $display("reset_aw bank %0d lane %0d offset %0d: %0d of %0d bursts presented", banks[setup], lanes[setup], offset,
+                   presented, f.writes.bursts.size());
+        if (offset == RESET_AW_FIRST)
+          early_aw = (presented > 0);
+        if (offset == last_offsets[setup])
+          late_aw = (presented == f.writes.bursts.size());
+        wait_initialized();
+      end
+      if (early_aw || !late_aw)
+        fail($sformatf("offsets %0d to %0d do not span the grants on bank %0d", RESET_AW_FIRST, last_offsets[setup],
+                       banks[setup]));
+    end
+
+    // the block writes and completes after the last reset
+    c = new_command(0, 4, 2, 256, random_base(0));
+    void'(load(c));
+    send(2, data_frame(c, 0, 256));
+    wait_finished(c);
+  endtask
