@@ -148,8 +148,7 @@ Lane i uses bit i of each one-bit vector and ``lane_data[32i+31:32i]``.
      - 4
      - ``clk``
      - Registered. Low from the first cycle after ``rst_n`` is sampled low
-       until the top's stretched reset has ended and the lane ingress is out
-       of reset.
+       until the top's stretched reset has ended.
      - 400 ps
 
 Context port
@@ -355,8 +354,9 @@ AXI4 write master
      - out
      - 1
      - ``clk``
-     - While ``rst_n`` alone is low and responses are owed, high except in the
-       cycle after each response is taken.
+     - While ``rst_n`` alone is low or the stretched reset lasts, and
+       responses are owed, high except in the cycle after each response is
+       taken.
      - 550 ps
    * - ``m_axi_bid[1:0]``
      - in
@@ -527,7 +527,8 @@ matches decides.
      - Abort. The frame reaches 263 dwords without ``lane_eof`` on the 263rd,
        or a ``lane_sof`` arrives before the frame's ``lane_eof``.
      - Frame dropped. After the 263rd dword the lane discards input up to the
-       next ``lane_sof``. A second ``lane_sof`` starts a new frame normally.
+       next ``lane_sof``. A ``lane_sof`` dword always starts a new frame,
+       also where it would be the 263rd dword of the one before.
      - ABORTS
    * - 2
      - Runt. ``lane_eof`` comes with fewer than 7 dwords in the frame.
@@ -560,19 +561,19 @@ Lane ready
 ``lane_ready[i]`` is low in each of these cases:
 
 * from the first cycle after ``rst_n`` is sampled low until the top's
-  stretched reset has ended and the lane ingress is out of reset (section
-  Resets)
+  stretched reset has ended (section Resets)
 * while CONTROL disables lane i
 * when the lane buffer might not hold another dword
 * outside a frame (between frames, or while discarding) when none of the
   lane's descriptors is free
 
-Each lane has 4 descriptors and a buffer of 128 beats of 16 bytes. A
-descriptor is reserved when a ``lane_sof`` dword is taken and freed when its
-frame has left the lane. The header is kept in the descriptor. Payload is
-packed four dwords to a beat and every frame starts on a new beat. Because
-``lane_ready`` is registered, it may drop while up to 4 dword places remain,
-but the lane never takes a dword that it cannot store.
+Each lane has 4 descriptors and a buffer of 128 beats of 16 bytes. A descriptor
+is reserved when a ``lane_sof`` dword is taken and freed when its frame has
+left the lane. A non-data frame has left its lane when its last beat has
+entered the four-beat output queue of ``nd_``. The header is kept in the
+descriptor. Payload is packed four dwords to a beat and every frame starts on a
+new beat. Because ``lane_ready`` is registered, it may drop while up to 4 dword
+places remain, but the lane never takes a dword that it cannot store.
 
 A lane disabled in mid-frame stalls, and the frame is not aborted. Frames
 already in its buffer are still sent.
@@ -675,7 +676,10 @@ that request, which an accepted LOAD also has inside the block. That
 completion follows the bank's earlier bursts. A bank whose completions wait
 behind bursts that cannot be granted (while ``m_axi_awready`` is held low, for
 example) takes no more than two context requests, and the request behind them
-in the input register then waits too, whatever its bank.
+in the input register then waits too, whatever its bank. While ``cpl_ready`` is
+low the completion queues fill, context credits stop coming back and
+``ctx_ready`` stays low, so completions must be taken without waiting for
+``ctx_ready``.
 
 
 Data frames in a bank
@@ -800,7 +804,7 @@ an OKAY response.
 
 Completions of one bank leave in the order the bank made them, and a
 completion leaves only after every write that its bank sent before it has its
-B response. Banks are served round-robin, and the order between banks is free.
+B response. The order between banks is given in section Where requests meet.
 
 
 AXI4 writes
@@ -828,7 +832,9 @@ Registers
 ---------
 
 The registers are 32 bits wide at word-aligned byte addresses, and bits [1:0]
-of the address are ignored. Every response is OKAY. A read of an unmapped
+of the address are ignored. Every response is OKAY. A read's data is loaded at
+the first ``axil_clk`` edge after the edge that accepts it, and
+``s_axil_rvalid`` is high from that same edge. A read of an unmapped
 address returns 0. A write to an unmapped address or to a read-only register
 is ignored. A write changes only the bytes whose ``s_axil_wstrb`` bit is high.
 
@@ -916,13 +922,14 @@ presented.
 
 The event counters and LATENCY run on ``clk`` and are reset by ``rst_n``. A
 counter is 32 bits and wraps, and every event counts, so several in one cycle
-add up. A read returns the whole value that the counter held in one ``clk``
-cycle, the cycle that ends at the ``axil_clk`` edge that loads the read data.
-An event in that cycle or later is returned by the next read. COMPLETIONS and
-WRITE_ERRORS take their event through one more register, because their events
-come straight from port handshakes. A completion beat taken on ``cpl_`` in
-cycle c, or an error response taken on B in cycle c, is therefore held by the
-counter from cycle c + 2 on.
+add up. An event taken while ``rst_n`` or the stretched reset acts may or may
+not be counted. A read returns the whole value that the counter held in one
+``clk`` cycle, the cycle that ends at the ``axil_clk`` edge that loads the read
+data. An event in that cycle or later is returned by the next read. COMPLETIONS
+and WRITE_ERRORS take their event through one more register, because their
+events come straight from port handshakes. A completion beat taken on ``cpl_``
+in cycle c, or an error response taken on B in cycle c, is therefore held by
+the counter from cycle c + 2 on.
 
 
 Resets
@@ -932,8 +939,9 @@ Each reset may come alone, at any time, and may be as short as one cycle of
 its clock (one ``axil_clk`` edge for ``s_axil_aresetn``). No port takes a
 transfer while the logic behind it is in reset. A transfer offered in the first
 cycle after a reset ends is either taken correctly or held off by its ready,
-and it is never taken and lost. The top's stretched reset ends 17 cycles after
-``rst_n`` is sampled high.
+and it is never taken and lost. The top's stretched reset ends at the 17th
+``clk`` edge after the edge that samples ``rst_n`` high. ``lane_ready`` of each
+enabled lane rises at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -952,13 +960,12 @@ and it is never taken and lost. The top's stretched reset ends 17 cycles after
        they are, and every beat whose data was lost goes at
        ``m_axi_wstrb`` 0, so once a beat of the burst has gone with strobes
        low, the rest do too. No new AW is presented. Every response owed is
-       taken, with ``m_axi_bready`` high except in the cycle after each one. CONTROL and the AXI4-Lite port are not
-       affected.
+       taken (``m_axi_bready`` in section Ports). CONTROL and the AXI4-Lite
+       port are not affected.
      - ``lane_ready``, ``ctx_ready``, ``nd_valid`` and ``cpl_valid`` stay low
        until the stretched reset has ended. Every context is invalid, so
        frames of earlier commands are dropped as unknown tags, and commands
-       in flight get no completion. ``lane_ready`` rises once the lane
-       ingress is out of reset. ``ctx_ready`` rises once every bank is
+       in flight get no completion. ``ctx_ready`` rises once every bank is
        initialized (STATUS reads 0x1F).
    * - ``m_axi_aresetn``
      - From the first cycle after ``m_axi_aresetn`` is sampled low,
@@ -1051,18 +1058,22 @@ can meet on one address or resource.
        completions leave, with WRITE_ERROR for commands that had a lost burst
        and unchanged for the others.
    * - Completions of two banks.
-     - Round-robin. The order between banks is free.
+     - Round-robin among the banks with a completion ready, so one that is
+       ready waits for at most one of each other's. Which goes first is free.
    * - Non-data packets of two lanes.
-     - Round-robin by packet, never interleaved. The order between lanes is
-       free, and within a lane it is arrival order.
+     - Round-robin by packet among the lanes with a packet ready, so one that
+       is ready waits for at most one of each other's. Which goes first is
+       free. Packets are never interleaved, and within a lane they leave in
+       arrival order.
    * - An AXI4-Lite read of a counter as it counts.
      - The read returns the value of one ``clk`` cycle, never a mix of two.
        A later read never returns less, until the counter wraps or ``rst_n``
        clears it.
    * - Several events in one cycle.
      - Each counts.
-   * - A read and a write of CONTROL in one ``axil_clk`` cycle.
-     - The order is free. The read returns the old or the new value.
+   * - A read and a write of CONTROL at about the same time.
+     - A read accepted after a write's response has been presented returns
+       the written value. A read accepted earlier may return the old value.
 
 
 Rates and latencies

@@ -88,7 +88,9 @@ The sizing parameter is ``TAGS_PER_BANK``, which stays at 512. The context
 and bitmap memories scale with it (one 256-deep macro of each kind per 256
 tags), and so does the valid bit of each tag. Only 512 gives the 32 macros,
 and 256 or 1,024 would change the count to 24 or 48. The top passes its own
-value down and no instance overrides it.
+value to every unit and to the four ``ctx_bank`` instances. The hardened bank
+is built at 512, so the top's value must stay at 512 unless the bank is
+hardened again.
 
 The counts above are those of the synthesized netlists (Yosys, through the
 flow's synthesis step), without macros and taps. With four banks the block
@@ -377,12 +379,11 @@ ordinary synchronous paths. A counter on ``axil_clk`` would miss every pulse
 that falls between its edges.
 
 A read registers its word address at the ``axil_clk`` edge that accepts it,
-takes the read data at the next edge, and shows ``s_axil_rvalid`` from the
-edge after that. The read data register then samples the counters through
-paths of the register map alone; taken at the accepting edge, as first built,
-the read address's 900 ps budget, the read multiplexer and the counters'
-increment shared one ``axil_clk`` cycle, which the top's global routes missed
-by 372 to 497 ps (run records route-8 and route-9).
+and the read data register samples the register map at the next edge, as
+Interface, section Registers, gives. The read address's 900 ps budget and the
+path through the read multiplexer from the counters therefore fall in
+different ``axil_clk`` cycles. In one cycle together they missed timing on the
+top's global routes by 372 to 497 ps (run records route-8 and route-9).
 
 
 Partition interfaces
@@ -644,18 +645,18 @@ flip-flop has an asynchronous reset.
      - The AXI4-Lite slave and CONTROL.
 
 The top registers ``rst_n`` once and sends it to every partition through its
-own chain of the same number of register stages (``RST_PIPE``, 3). It holds
-its own logic in reset until ``RST_STRETCH`` (16) cycles after the registered
-``rst_n`` rises, and one register later, so the top leaves reset 17 cycles
-after ``rst_n`` is sampled high. Each region of the top (the arbiter and
-selector of each bank, the context entry, the merger, the error marks and the
-registers) has its own copy of the stretched reset, and every copy is one
-register from a common one, so all of them assert and release in the same
-cycle. The stretch exceeds the distribution delay
-plus the return delay of ``xb_init_done`` and ``xb_credit``, so the top never
-uses a value of either from before the reset. Without the stretch, a
-one-cycle ``rst_n`` pulse let the top see the old ``xb_init_done`` of bank 3
-and pass it a context request that the bank's reset then lost.
+own chain of the same number of register stages (``RST_PIPE``, 3). It holds its
+own logic in reset until ``RST_STRETCH`` (16) cycles after the registered
+``rst_n`` rises, and one register later, which is where Interface, section
+Resets, puts the end of the stretched reset. Each region of the top (the
+arbiter and selector of each bank, the context entry, the merger, the error
+marks and the registers) has its own copy of the stretched reset, and every
+copy is one register from a common one, so all of them assert and release in
+the same cycle. The stretch exceeds the distribution delay plus the return
+delay of ``xb_init_done`` and ``xb_credit``, so the top never uses a value of
+either from before the reset. Without the stretch, a one-cycle ``rst_n`` pulse
+let the top see the old ``xb_init_done`` of bank 3 and pass it a context
+request that the bank's reset then lost.
 
 The partitions and the top's own logic see ``rst_n`` a few cycles late. A top
 register that takes the raw ``rst_n`` as its reset therefore gates both sides
@@ -1090,6 +1091,16 @@ prints the figures that belong to it (Interface, section Rates and latencies).
        a load for a bank 3 tag. ``rst_n`` alone, for one cycle and for 24,
        while an AW is held on the port with ``m_axi_awready`` low, then a new
        burst on the same ID.
+   * - |run-tag_range|
+     - On every bank, a load, a good data frame and two retires at indices
+       just below ``TAGS_PER_BANK`` and from ``TAGS_PER_BANK`` up to 1,023.
+       Indices out of range complete LOAD_REFUSED and their frames are
+       counted in UNKNOWN_TAGS.
+   * - |run-reset_aw|
+     - ``rst_n`` pulses of one to three cycles whose sampling edge sweeps
+       over the grant of a frame's first burst (and of a split frame's
+       second), on four banks and lanes. No AW may be presented after that
+       edge, and every burst presented before it ends with ``m_axi_wlast``.
 
 AXI4 and AXI4-Lite handshake and protocol checks run in every run. Our own
 scripts cover what the sign-off command does not measure. Each has a bad
@@ -1120,6 +1131,11 @@ check fails on it.
        known in the judged run, and all others stay unknown. Bad inputs:
        ``check-reset-case``, an ``init_done`` without reset in the RTL, and a
        bank netlist whose ``xb_init_done`` flop only holds its value.
+   * - ``check-tag-range``
+     - Builds the bench with ``TAGS_PER_BANK`` at 256 and at 1,024, the
+       values that the bench itself cannot set, and runs |run-tag_range| and
+       |run-workload| at each. Bad input: ``check-tag-range-case``, a top
+       whose banks keep their own default.
    * - ``check-flat-timing``
      - Reads the three levels' final netlists and SPEFs into one OpenSTA
        session a mode and corner (func and shift, SS and FF), reports setup
@@ -1153,6 +1169,8 @@ and then all of these on the final layouts.
 .. |run-throttle| replace:: ``test=throttle``
 .. |run-events| replace:: ``test=events``
 .. |run-resets| replace:: ``test=resets``
+.. |run-tag_range| replace:: ``test=tag_range``
+.. |run-reset_aw| replace:: ``test=reset_aw``
 .. |check_floorplan| replace:: ``scripts/check_floorplan.tcl``
 
 .. end of the run names
