@@ -330,7 +330,8 @@ Fixed at integration
   ports either, and the AXI4-Lite port has no AWPROT or ARPROT.
 * The AXI ID is 2 bits wide and is the bank number. The fabric returns
   responses in order for each ID.
-* ``TAGS_PER_BANK`` is 512 in the hardened banks. Another value needs a new
-  hardening of ``ctx_bank`` and changes the macro count from 32 to 24 or 48.
+* ``TAGS_PER_BANK`` is 512 in the hardened banks. Another value is set with the
+  define ``SAS_RX_TAGS_PER_BANK`` for the whole block, needs a new hardening of
+  ``ctx_bank`` and changes the macro count from 32 to 24 or 48.
 * The twelve scan chains shift at 200 MHz. Chains 0 to 3 pass through
   ``u_ingress`` and chains 4+2k and 5+2k through ``u_bank<k>``.

@@ -9,7 +9,9 @@ AXI4-Lite port runs on ``axil_clk``, which is ``clk`` with every second pulse
 removed.
 
 The sizing parameter ``TAGS_PER_BANK`` is 512. The values 256 and 1,024 are
-also legal, and the rules below hold for each of them.
+also legal, and the rules below hold for each of them. It is set for the whole
+block by the Verilog define ``SAS_RX_TAGS_PER_BANK``, since the banks are
+hardened partitions that take no parameter from the top.
 
 .. include:: specification.rst
    :start-after: .. start of the run names

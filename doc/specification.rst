@@ -87,10 +87,11 @@ the top.
 The sizing parameter is ``TAGS_PER_BANK``, which stays at 512. The context
 and bitmap memories scale with it (one 256-deep macro of each kind per 256
 tags), and so does the valid bit of each tag. Only 512 gives the 32 macros,
-and 256 or 1,024 would change the count to 24 or 48. The top passes its own
-value to every unit and to the four ``ctx_bank`` instances. The hardened bank
-is built at 512, so the top's value must stay at 512 unless the bank is
-hardened again.
+and 256 or 1,024 would change the count to 24 or 48. The value is one define,
+``SAS_RX_TAGS_PER_BANK`` (512 when it is not defined), read by ``ctx_bank``
+and by the top, which passes it to its own units. The top passes no parameter
+to the banks, because a hardened bank's netlist has none. The hardened bank is
+built at 512, so another value needs the bank hardened again.
 
 The counts above are those of the synthesized netlists (Yosys, through the
 flow's synthesis step), without macros and taps. With four banks the block
@@ -1132,10 +1133,10 @@ check fails on it.
        ``check-reset-case``, an ``init_done`` without reset in the RTL, and a
        bank netlist whose ``xb_init_done`` flop only holds its value.
    * - ``check-tag-range``
-     - Builds the bench with ``TAGS_PER_BANK`` at 256 and at 1,024, the
-       values that the bench itself cannot set, and runs |run-tag_range| and
-       |run-workload| at each. Bad input: ``check-tag-range-case``, a top
-       whose banks keep their own default.
+     - Builds the bench with ``SAS_RX_TAGS_PER_BANK`` defined as 256 and as
+       1,024, the values that the sign-off bench does not build, and runs |run-tag_range| and
+       |run-workload| at each. Bad input: ``check-tag-range-case``, a bank
+       that keeps a tag count of its own.
    * - ``check-flat-timing``
      - Reads the three levels' final netlists and SPEFs into one OpenSTA
        session a mode and corner (func and shift, SS and FF), reports setup

@@ -26,7 +26,7 @@ $(TAG_RANGE_DIR)/tags_%/sas_rx_tb: $(TAG_RANGE_DIR)/tags_%/sources.hash
 	@verilator --binary --timing -j $(TAG_RANGE_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
 	  --output-groups $(TAG_RANGE_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  -DSAS_RX_TAGS_OVERRIDE -DSAS_RX_TAGS_PER_BANK=$* -Itb --top-module sas_rx_tb \
+	  -DSAS_RX_TAGS_PER_BANK=$* -Itb --top-module sas_rx_tb \
 	  --Mdir $(@D)/obj -o $(abspath $@) $(TAG_RANGE_SOURCES) > $(@D)/build.log 2>&1 \
 	  || { grep -m 20 "%Error" $(@D)/build.log; exit 1; }
 
@@ -55,7 +55,7 @@ check-tag-range: $(foreach size,$(TAG_RANGE_SIZES),$(TAG_RANGE_DIR)/tags_$(size)
 	exit $$failed
 
 # BAD INPUT
-# The banks keep their default of 512 in the case's copy of the top, so both sizes must fail.
+# The case's copy of the bank keeps a tag count of its own (512), so both sizes must fail.
 TAG_RANGE_CASE := $(TAG_RANGE_DIR)/case
 
 .PHONY: check-tag-range-case
@@ -63,7 +63,7 @@ TAG_RANGE_CASE := $(TAG_RANGE_DIR)/case
 check-tag-range-case:
 	@rm -rf $(TAG_RANGE_CASE) && mkdir -p $(TAG_RANGE_CASE)/rtl
 	cp $(RTL_DIR)/*.v $(TAG_RANGE_CASE)/rtl/
-	python3 tests/cases/tag_range_bank_default.py $(RTL_DIR)/sas_rx.v $(TAG_RANGE_CASE)/rtl/sas_rx.v
+	python3 tests/cases/tag_range_bank_default.py $(RTL_DIR)/ctx_bank.v $(TAG_RANGE_CASE)/rtl/ctx_bank.v
 	@if $(MAKE) --no-print-directory check-tag-range RTL_DIR=$(TAG_RANGE_CASE)/rtl TAG_RANGE_DIR=$(TAG_RANGE_CASE) \
 	    > $(TAG_RANGE_CASE)/check.log 2>&1; then \
 	  echo "check-tag-range-case: the bench passed banks that keep their own tag count"; exit 1; fi

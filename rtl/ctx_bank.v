@@ -1,6 +1,6 @@
 // Context bank: tag lookup, frame checks, payload staging and aligned writes.
 module ctx_bank #(
-  parameter TAGS_PER_BANK = 512
+  parameter TAGS_PER_BANK = `ifdef SAS_RX_TAGS_PER_BANK `SAS_RX_TAGS_PER_BANK `else 512 `endif
 ) (
   input  wire         clk,
   input  wire         rst_n,

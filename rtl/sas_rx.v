@@ -1,7 +1,5 @@
 // SAS receive transport engine: lane ingress, crossbar, four context banks and the write merger.
-module sas_rx #(
-  parameter TAGS_PER_BANK = 512   // passed to every unit and bank; the hardened ctx_bank is built at this default
-) (
+module sas_rx (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         axil_clken,
@@ -59,6 +57,10 @@ module sas_rx #(
   output wire [31:0]  s_axil_rdata,
   output wire [1:0]   s_axil_rresp
 );
+
+  // The banks are hardened partitions and take no parameter, so a tag count other than 512 is one
+  // define, SAS_RX_TAGS_PER_BANK, for the top and the banks alike.
+  localparam TAGS_PER_BANK = `ifdef SAS_RX_TAGS_PER_BANK `SAS_RX_TAGS_PER_BANK `else 512 `endif;
 
   // CLOCKS AND RESETS
 
@@ -278,9 +280,7 @@ module sas_rx #(
   wire [3:0]   ev_slot_error;
   wire [15:0]  lat_stage_max;
 
-  ctx_bank #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) u_bank0 (
+  ctx_bank u_bank0 (
     .clk            (clk),
     .rst_n          (bank_rst_n[0]),
     .scan_en        (scan_en),
@@ -311,9 +311,7 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[3:0])
   );
 
-  ctx_bank #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) u_bank1 (
+  ctx_bank u_bank1 (
     .clk            (clk),
     .rst_n          (bank_rst_n[1]),
     .scan_en        (scan_en),
@@ -344,9 +342,7 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[7:4])
   );
 
-  ctx_bank #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) u_bank2 (
+  ctx_bank u_bank2 (
     .clk            (clk),
     .rst_n          (bank_rst_n[2]),
     .scan_en        (scan_en),
@@ -377,9 +373,7 @@ module sas_rx #(
     .lat_stage_max  (lat_stage_max[11:8])
   );
 
-  ctx_bank #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) u_bank3 (
+  ctx_bank u_bank3 (
     .clk            (clk),
     .rst_n          (bank_rst_n[3]),
     .scan_en        (scan_en),

@@ -77,15 +77,7 @@ module sas_rx_tb;
   wire [31:0] s_axil_rdata;
   wire [1:0] s_axil_rresp;
 
-  // The parameter is set only in builds for another tag count, because the sign-off bench must
-  // take the design with its defaults.
-`ifdef SAS_RX_TAGS_OVERRIDE
-  sas_rx #(
-    .TAGS_PER_BANK (TAGS_PER_BANK)
-  ) dut (
-`else
   sas_rx dut (
-`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .axil_clken     (axil_clken),

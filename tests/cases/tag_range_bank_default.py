@@ -1,17 +1,16 @@
 #!/usr/bin/env python3
-import re
 import sys
 
-# A copy of the top in which the four banks keep their own default TAGS_PER_BANK, so that a
+# A copy of the bank whose tag count is its own 512 instead of the design's define, so that a
 # build at 256 or 1,024 checks the tag index against 512 in the banks.
 source, target = sys.argv[1], sys.argv[2]
 with open(source) as handle:
     text = handle.read()
 
-pattern = re.compile(r"ctx_bank #\(\s*\.TAGS_PER_BANK \(TAGS_PER_BANK\)\s*\) (u_bank\d) \(")
-text, count = pattern.subn(r"ctx_bank \1 (", text)
-if count != 4:
-    sys.exit("tag_range_bank_default: %s passes TAGS_PER_BANK to %d banks, expected 4" % (source, count))
+default = "parameter TAGS_PER_BANK = `ifdef SAS_RX_TAGS_PER_BANK `SAS_RX_TAGS_PER_BANK `else 512 `endif"
+if text.count(default) != 1:
+    sys.exit("tag_range_bank_default: %s sets TAGS_PER_BANK from the define %d times, expected once"
+             % (source, text.count(default)))
 with open(target, "w") as handle:
-    handle.write(text)
-print("tag_range_bank_default: the parameter taken from the four banks of %s" % source)
+    handle.write(text.replace(default, "parameter TAGS_PER_BANK = 512"))
+print("tag_range_bank_default: the bank of %s keeps 512 tags" % source)

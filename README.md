@@ -53,7 +53,7 @@ Done:
 - Specification, interface, integration notes, bus plan and review table in `doc/`.
 - Two Murphi models under `model/` (`make model`), whose findings are rules of the specification.
 - RTL of every level at full size, `TAGS_PER_BANK` = 512.
-- The self-checking top-level testbench with its reference model, nine runs, all passing, and
+- The self-checking top-level testbench with its reference model, eleven runs, all passing, and
   coverage in CI.
 - Constraints for `func` and `shift` at every level, and the flow from synthesis to GDS and the
   hand-off views (`make handoff`).
@@ -167,10 +167,22 @@ flip-flops (6,868 at the top). The bench, coverage and mutant checks pass on it 
 signoff/sas_rx.toml --only lock,design,bench,coverage,mutants`); the bench takes each read's
 sample cycle from its `s_axil_rvalid`, so its register checks hold at the new latency.
 
+The second change after the freeze is at the top, with one line of `ctx_bank`: the tag count is
+one define, `SAS_RX_TAGS_PER_BANK` (512 when not defined), which the bank and the top both read,
+since a hardened bank's netlist takes no parameter from the top (the bank's synthesized netlist is
+byte for byte the one before); and the write merger pushes no AW from the cycle in which `rst_n`
+is low until its own copy of the stretched reset acts (`rtl/top_write_request.v`). Its reasons are
+two bench runs that failed on the RTL before it: `tag_range` built at 256 and 1,024 tags per bank
+(`make check-tag-range`), where the banks checked the index against 512, and `reset_aw`, where a
+burst granted in the cycle of the edge that samples `rst_n` low, or in the cycle after it,
+presented its AW after that edge. Both pass now, with the other runs, coverage and mutants. The
+top of record (route-13) was built from the RTL before this change.
+
 ## Running it
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs, at every
-level, `signoff run --only lock,design,bench,coverage,mutants`, then the flow through global placement of
+level, `signoff run --only lock,design,bench,coverage,mutants`, then the bench built at 256 and
+1,024 tags per bank (`make check-tag-range`), the flow through global placement of
 `ctx_bank`, the synthesis of the other levels, `signoff run --early` on every level, and the
 floorplan check on its bad case. It ends with a line `ci: N passed, N failed`.
 
@@ -189,6 +201,7 @@ floorplan check on its bad case. It ends with a line `ci: N passed, N failed`.
 | `make signoff` | every level to GDS, then `signoff run` at every level and the project's own checks (hours, outside CI) |
 | `make check-scan-LEVEL`, `check-reset-LEVEL`, `check-layout-LEVEL`, `check-flat-timing` | the project's own checks on the final layouts |
 | `make check-floorplan-LEVEL` | holds the placed level to its floorplan and scan targets |
+| `make check-tag-range` | the bench built with `SAS_RX_TAGS_PER_BANK` at 256 and 1,024, runs `tag_range` and `workload` at each; `check-tag-range-case` must fail |
 | `make image-LEVEL` | a picture of the placed level |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make ci` | the landing checks |
