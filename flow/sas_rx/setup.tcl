@@ -44,7 +44,11 @@ set scan_chains 12
 set scan_band 200.0
 
 # PLACEMENT
-set place_density 0.60
+# The global placer cannot bring its overflow below about 0.25 here: the cells that want the
+# channels between the banks, which the floorplan holds at 5%, have nowhere near to go, and it ends
+# on its snapshot of least wirelength. At 0.60 the netlist of commit fd7e247 stopped on a NaN step
+# (GPL-0305) before that; at 0.62 both placements end on their snapshots (overflow 0.249 and 0.195).
+set place_density 0.62
 # The top's long nets run over the partitions on M6 and M7, as the bus plan has them, so its
 # signal wires are estimated with those layers' resistance and capacitance.
 set signal_rc_layers {M6 M7}

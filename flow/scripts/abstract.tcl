@@ -42,10 +42,14 @@ if {$source eq "place" || $source eq "cts"} {
   source $rc_script
   estimate_parasitics -placement
 } else {
-  # A routed block is timed on its extracted wires, with its clock tree propagated.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
+  # A routed block is timed on its extracted wires, with its clock tree propagated. The wires come
+  # from the finish stage's SPEF: extract_parasitics alone annotates nothing for the timer, and
+  # views timed so left every wire out (ctx_bank's wr_req 276.2 ps from clk at SS against 387.3 ps
+  # on the extracted wires, its clock pin 2.3 fF against 14.0 fF). The SDC comes first, since a
+  # port load set after the parasitics reaches the timer only once they are read again: read the
+  # other way round, the same arc came out 440.6 ps.
   set ::clock_tree_built 1
   read_sdc $out/abstract.sdc
+  read_spef $out/final.spef
 }
 write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib
