@@ -464,6 +464,17 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 0
      - 32,540
      - 5,680
+   * - route-14
+     - 2b10532
+     - sas_rx
+     - trial on the bank's mended views and the ingress's tree-stage views: placement, tree, global route (flow's timer, two corners; runs/route14.rst)
+     - -261.9
+     - -47,152
+     - -228.4
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -497,6 +508,9 @@ Records:
   the east region, hold repair between ``clk`` and ``axil_clk`` left out of the two-corner
   sessions, repair on the global routes with margins and at scan inputs, and trials of the bank
   selectors' registers in the west channel; sign-off setup -169.6 ps (from -497.1 ps).
+- `route-14 <route14.rst>`_, both partitions rebuilt, the RTL mends for the tag count and for an
+  AW after ``rst_n``, the partitions' timing views timed on their wires at last, and the top
+  tried on the mended RTL; no top of record.
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.

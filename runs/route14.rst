@@ -1,0 +1,128 @@
+Run route-14: the RTL mends, partition views on their wires, and the top's trials
+=================================================================================
+
+Run route-14 starts on an empty build: both partitions are rebuilt from the committed files, the
+RTL takes two mends found by failing bench runs, the partitions' Liberty views are found to leave
+their wires out, and the top is tried to global route and detailed route on the mended RTL. The
+top is not built again from the committed files in this run, so it has no sign-off of its own
+here, and route-13's routed top (commit e935d90, the RTL before the mends) stays the top of record.
+
+RTL mends
+---------
+
+Both were found by bench runs that fail on the RTL before them (commits fd7e247, bacb61d):
+
+- Tag count. Built at 256 or 1,024 tags per bank, the banks kept their own 512 and refused every
+  index from 512 up (at 1,024) or accepted indices 256 to 511 (at 256). Passing the top's
+  parameter to the four banks mended the bench, but the bank's own sign-off then failed: its bench
+  (the top's) overrode the design's parameter, and gate simulation could not build, since the
+  bank's netlist has no parameter (``PINNOTFOUND`` at each instance). The count is now one define,
+  ``SAS_RX_TAGS_PER_BANK``, read on the parameter line of ``ctx_bank`` and by the top. The bank's
+  synthesized netlist is byte for byte the one before (md5 ``321dda8c``), so its layout stands.
+- AW after ``rst_n``. A burst granted in the cycle whose edge samples ``rst_n`` low, or in the
+  cycle after it, presented its AW after that edge. The merger now pushes no address from the
+  cycle in which the ``rst_n`` port is low until its own reset copy acts; the address registers
+  keep their ungated enable (a grant needs ``m_axi_awvalid`` low), so the late port term reaches
+  only the valid and the channel's queue. An earlier form gated every grant through the
+  round-robin, and its placement read -67.9 ps from ``rst_n`` into the merger's queues and
+  -238.7 ps into a completion queue's clock gate at the tree stage (trial on early views).
+
+Checks on the mended RTL:
+
+- ``signoff run signoff/sas_rx.toml --only design,bench``: 11 runs pass, 13.1 s in all
+  (``tag_range`` 0.1 s, ``reset_aw`` 1.5 s); ``--only lock,design,bench,coverage,mutants`` passed
+  on commit fd7e247 (mutants 943 s).
+- ``make check-tag-range``: ``tag_range`` and ``workload`` pass at 256 and at 1,024.
+  ``check-tag-range-case`` (the bank left at 512): ``tag_range`` fails at both sizes, and
+  ``workload`` at 1,024.
+- On the RTL before the mends: ``tag_range`` failed at 256 (a LOAD at index 256 accepted) and at
+  1,024 (index 1,023 refused); ``reset_aw`` failed with "new AW (ID 0) presented 2 cycles after
+  rst_n was sampled low", at sampling edges t+15 and t+16 on every bank and lane tried.
+- ``signoff run signoff/ctx_bank.toml --only design`` passes again (14 of 14).
+
+Partition views left out their wires
+------------------------------------
+
+Route-13's record timed lane 1's valid into selector 3's bus register at -163.2 ps in the route
+stage and sign-off, and flat timing of the same layout at -380.7 ps. The same kind of gap shows on
+a bank output on this run's trial top (tree database, no top wires in either session, so that only
+the bank's view differs)::
+
+   u_bank2/wr_req -> u_merger.u_request.request_q[2]   hierarchical   flat
+   clock at u_bank2/clk                                310.5 ps       310.5 ps
+   clk pin to wr_req                                   286.5 ps       393.6 ps
+   slack at SS                                         +713.8 ps      +608.4 ps
+
+The view was written in a session that extracted the bank's wires and never gave them to the
+timer: ``report_parasitic_annotation`` after ``extract_parasitics`` reads "Found 17683 unannotated
+drivers". The bank alone, ``wr_req`` at 1.44 fF, arrived at 290.0 ps without the wires and 407.4
+ps with them (derated); its clock pin read 2.3 fF against 14.0 fF. ``flow/scripts/abstract.tcl``
+now reads the finish stage's SPEF, after the SDC: read before the SDC, the port loads reached the
+timer only in part and the arc came out 440.6 ps, against 387.3 ps (underated 388.0 ps in the
+bank alone). With the mended views, on the same trial top::
+
+   path                                   corner   hierarchical   flat       difference
+   u_bank2/wr_req into the merger         SS       +588.5 ps      +608.4 ps  view 19.9 ps slow
+   into u_bank2/xb_valid (setup)          SS       +759.5 ps      +725.5 ps  view 34.0 ps fast
+   into u_bank2/xb_valid (hold)           FF       +28.4 ps       +37.4 ps   view 9.0 ps slow
+   u_bank2/wr_req (hold)                  FF       +123.9 ps      +99.8 ps   view 24.1 ps fast
+
+The bank's max_clock_tree_path rose from 188.6 to 255.8 ps at SS, which the top's tree uses to
+balance each partition's registers against its own. Every top of record so far (route-3 to
+route-13) was placed, clocked, repaired and signed off on views without the partitions' wires, so
+its sign-off figures on paths through partition pins are optimistic by up to about 200 ps, as the
+flat check showed. The ingress's view is written by the same stage; its own figures (below) come
+once its routed database exists.
+
+Partitions rebuilt
+------------------
+
+Stage times of this run (6 threads for detailed route and finish, 4 elsewhere)::
+
+   stage            ctx_bank     lane_ingress
+   synthesis        27 s         27 s
+   floorplan        34 s         36 s
+   placement        89 s         107 s
+   tree             47 s         66 s
+   global route     111 s        442 s
+   detailed route   1,948 s      running
+   finish: repairs  64 s
+   finish: route    1,818 s
+   finish: fixes    58 s
+
+The bank's finish report equals route-6's (setup +133.3 ps at SS, hold +5.4 ps at FF, register
+skew 56.7 ps at SS, 466 hold buffers), and the ingress's global-route report route-7's (setup
++0.3 ps, register skew 82.5 ps, 951 hold buffers; router markers 14,039, 3,251, 2,592 after the
+first passes, route-4's first figure).
+
+Top trials
+----------
+
+Global placement. On the mended netlist the top's first global placement stopped with
+``GPL-0305`` (a NaN step) at density 0.60. Read at overflow 0.26, 698 um2 of cells stood in the
+west channel (x 110 to 120 um, 11.9 um wide), 2,927 um2 in the east region, and about 120 um2 in
+each channel between banks, which the floorplan holds at 5%; the placer reports a minimum
+feasible density of 0.48 (cell area 4,132 um2 in 8,725 um2 of free area). At 0.62, 0.65, 0.70
+and 0.75 it diverges at the same overflow (0.25) and returns its snapshot of least wirelength, so
+the target density is not the cause: the cells that want the channels have nowhere near to go.
+The flow takes 0.62, where both placements end on their snapshots (overflow 0.249 and 0.193).
+
+Trial 2, on the bank's mended views and the ingress's tree-stage views (commit 2b10532's flow in
+a scratch folder; not the run of record, since the ingress's routed views did not yet exist)::
+
+   stage            setup at SS               hold at FF                 register skew at SS
+   placement        +2.5 ps                   not judged
+   tree             -43.5 ps (6 endpoints)    +1.2 ps                    85.5 ps
+   global route     -261.9 ps (489)           -228.4 ps (143)            87.5 ps
+
+At global route the worst setup paths are ``u_context.port_open`` into ``lane_ready[0..3]``: the
+west ports' gate register stands with the registers in the east region and reaches the west
+edge through five wire buffers and an inverter with a fanout of 10 (208 ps of slew). The hold
+misses are scan inputs between ``clk`` and ``axil_clk``, which the flow leaves out of its
+two-corner repair (route-13).
+
+Not run
+-------
+
+The top from the committed files, its sign-off and own checks, and the bus measurement. Both
+partitions' sign-off on this machine is recorded in ``runs/signoff.csv`` where it ran.
