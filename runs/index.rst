@@ -467,14 +467,14 @@ Overflow is the global route's, DRC the router's markers after the last pass.
    * - route-14
      - 2b10532
      - sas_rx
-     - trial on the bank's mended views and the ingress's tree-stage views: placement, tree, global route (flow's timer, two corners; runs/route14.rst)
-     - -261.9
-     - -47,152
-     - -228.4
+     - trial on the bank's mended views and the ingress's tree-stage views: placement, tree, global route, detailed route (flow's timer, two corners; not signed off; runs/route14.rst)
+     - -278.1
+     - -66,277
+     - -218.9
      - 
-     - 
-     - 
-     - 
+     - 0
+     - 32,753
+     - 5,730
 
 Records:
 

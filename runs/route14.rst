@@ -67,6 +67,18 @@ bank alone). With the mended views, on the same trial top::
    into u_bank2/xb_valid (hold)           FF       +28.4 ps       +37.4 ps   view 9.0 ps slow
    u_bank2/wr_req (hold)                  FF       +123.9 ps      +99.8 ps   view 24.1 ps fast
 
+On trial 2's routed top, with its extracted wires (``route.spef``) in both sessions and the bank
+read flat from its final netlist and SPEF::
+
+   path                                   corner   view without wires   mended view   flat
+   u_bank2/wr_req into the merger         SS       +730.9 ps            +604.5 ps     +601.6 ps
+   into u_bank2/xb_valid (setup)          SS                            +683.4 ps     +664.9 ps
+   u_bank2/wr_req (hold)                  FF                            +84.9 ps      +75.4 ps
+   into u_bank2/xb_valid (hold)           FF                            +59.6 ps      +53.9 ps
+
+The mended view stays up to 18.5 ps optimistic at a partition input and 9.5 ps at an output's
+hold, against 129.3 ps before.
+
 The bank's max_clock_tree_path rose from 188.6 to 255.8 ps at SS, which the top's tree uses to
 balance each partition's registers against its own. Every top of record so far (route-3 to
 route-13) was placed, clocked, repaired and signed off on views without the partitions' wires, so
@@ -114,6 +126,11 @@ a scratch folder; not the run of record, since the ingress's routed views did no
    placement        +2.5 ps                   not judged
    tree             -43.5 ps (6 endpoints)    +1.2 ps                    85.5 ps
    global route     -261.9 ps (489)           -228.4 ps (143)            87.5 ps
+
+Its detailed route (8 threads, 1 h 19 min) ended with no marker after 8 passes (22,434, 5,838,
+5,164, 355, 21, 4, 4, 0). The route stage's report: setup -278.1 ps at SS (533 endpoints, worst
+the merger's ``burst_count[14]`` into the burst queues' tags), hold -218.9 ps at FF (140, the
+same scan inputs), register skew 92.2 ps at SS, 32,753 cells, 5,730 um2.
 
 At global route the worst setup paths are ``u_context.port_open`` into ``lane_ready[0..3]``: the
 west ports' gate register stands with the registers in the east region and reaches the west

@@ -10,8 +10,8 @@ the north edge for firmware. The block is a top level over two hardened partitio
 (once) and `ctx_bank` (four times), with 32 SRAM macros.
 
 The design is **not signed off**. Both partitions are **SIGNOFF PASS**: `ctx_bank` (route-6's
-layout, signed off again on this machine in route-8 and route-10: setup +133.8 ps at SS, hold
-+5.4 ps at FF) and `lane_ingress` (route-7's figures, signed off again in route-9 and route-10:
+layout, signed off again on this machine in route-8, route-10 and route-14: setup +133.8 ps at SS,
+hold +5.4 ps at FF) and `lane_ingress` (route-7's figures, signed off again in route-9 and route-10:
 setup +11.5 ps, hold +5.8 ps). The top of run route-13 (commit e935d90: the event counters placed
 in the east region, hold repair between `clk` and `axil_clk` left out of the flow's two-corner
 sessions, and repair on the global routes with a slew margin and hold at scan inputs) routes with
@@ -20,7 +20,12 @@ macros open under `signoff/pending`; clocks failed only because its pending row 
 though every item passed, and the row was then removed: a run of `clocks` alone then passed, 13
 of 13 items). Its figures: setup -169.6 ps at SS (route-11: -497.1 ps), hold -19.1 ps
 at FF (-26.6 ps), 340 slew misses (1,250), IR drop 10.0% on VDD and 10.2% on VSS against 2%
-(`runs/route13.rst`). Every miss stands in `signoff/pending` with its figure and cause (see Status and `runs/`).
+(`runs/route13.rst`). Those figures rest on partition timing views that left out the partitions'
+wires, which made every path through a partition pin read up to about 210 ps too fast in the top's
+repair and sign-off (`runs/route14.rst`); the views are now timed on the extracted wires, and the
+top has not yet been built on them, nor from the RTL of commit bacb61d, which mends the tag count
+at 256 and 1,024 and an AW presented after `rst_n` is sampled low. Every miss stands in
+`signoff/pending` with its figure and cause (see Status and `runs/`).
 
 ![Routed top level of run route-13, the ingress at the west end and the four banks east of it](runs/sas_rx_small.png)
 
@@ -104,6 +109,12 @@ flops) and the four-state reset pass; on the ingress's (same commit) the layout 
 
 Open:
 - Every item of `signoff/pending`.
+- The top on the mended RTL and the mended partition views, from the committed files, with its
+  sign-off, own checks and bus measurement. Route-14's trial of it (on the ingress's tree-stage
+  views) read setup -261.9 ps at global route, worst the west ports' gate register, which
+  placement leaves in the east region, into `lane_ready`; its global placer ends on a snapshot at
+  overflow 0.25 at every target density tried, since the cells that want the channels between the
+  banks have no room there (`runs/route14.rst`).
 - The ingress's wire fix (`flow/lane_ingress/route_fix.tcl`) is drawn for the routed database
   of this flow: any change that moves its route makes the fix stop, by design, and its cause
   stays in the placement, which leaves 85 memory inputs driven from the far side of their lane
