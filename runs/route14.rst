@@ -79,12 +79,28 @@ read flat from its final netlist and SPEF::
 The mended view stays up to 18.5 ps optimistic at a partition input and 9.5 ps at an output's
 hold, against 129.3 ps before.
 
+Route-13's path, lane 1's valid into selector 3's bus register, on the same routed trial top with
+the ingress's routed views (written after its finish in this run), stage by stage at SS::
+
+   stage                                       view without wires   mended view   flat
+   clock at u_ingress/clk                      296.3 ps             304.6 ps      298.4 ps
+   u_ingress/clk to xl_valid[1]                329.7 ps             534.1 ps      542.4 ps
+   top net and repeaters to the register's D   777.3 ps             777.5 ps      779.9 ps
+   capture clock at the register               1563.7 ps            1563.7 ps     1563.7 ps
+   slack                                       +115.9 ps            -96.9 ps      -101.3 ps
+
+Inside the ingress, flat timing puts the register's clock 300.5 ps after the pin and its output
+242 ps later; the old view gave 329.7 ps for both. The gap of 217.2 ps is route-13's 211 ps, and
+the mended view leaves 4.4 ps. The ingress's own view at 1.44 fF: ``xl_valid[1]`` 292.4 ps (rise)
+and 293.0 ps (fall) from ``clk`` without its wires, 471.1 and 486.7 ps with them, against 487.8
+ps (fall, underated) timed in the ingress alone; max_clock_tree_path 201.4 against 295.9 ps, and
+the clock pin 2.3 against 14.1 fF.
+
 The bank's max_clock_tree_path rose from 188.6 to 255.8 ps at SS, which the top's tree uses to
 balance each partition's registers against its own. Every top of record so far (route-3 to
 route-13) was placed, clocked, repaired and signed off on views without the partitions' wires, so
 its sign-off figures on paths through partition pins are optimistic by up to about 200 ps, as the
-flat check showed. The ingress's view is written by the same stage; its own figures (below) come
-once its routed database exists.
+flat check showed. The ingress's routed view, written by the mended stage, is measured above.
 
 Partitions rebuilt
 ------------------
@@ -97,15 +113,16 @@ Stage times of this run (6 threads for detailed route and finish, 4 elsewhere)::
    placement        89 s         107 s
    tree             47 s         66 s
    global route     111 s        442 s
-   detailed route   1,948 s      running
-   finish: repairs  64 s
-   finish: route    1,818 s
-   finish: fixes    58 s
+   detailed route   1,948 s      7,426 s
+   finish: repairs  64 s         122 s
+   finish: route    1,818 s      8,016 s
+   finish: fixes    58 s         86 s
 
 The bank's finish report equals route-6's (setup +133.3 ps at SS, hold +5.4 ps at FF, register
-skew 56.7 ps at SS, 466 hold buffers), and the ingress's global-route report route-7's (setup
-+0.3 ps, register skew 82.5 ps, 951 hold buffers; router markers 14,039, 3,251, 2,592 after the
-first passes, route-4's first figure).
+skew 56.7 ps at SS, 466 hold buffers), and the ingress's route-7's (setup +12.5 ps at SS, hold
++5.8 ps at FF, register skew 71.1 ps at SS, 962 hold buffers). The ingress's whole-block ECO
+route took route-9's markers (14,316, 3,172, 2,630 ... 3), and its wire fix redrew lane 2's
+``buffer_write_data[125]`` as in route-9.
 
 Top trials
 ----------
@@ -143,3 +160,6 @@ Not run
 
 The top from the committed files, its sign-off and own checks, and the bus measurement. Both
 partitions' sign-off on this machine is recorded in ``runs/signoff.csv`` where it ran.
+
+.. image:: sas_rx_trial14.png
+   :alt: Trial 2's routed top of run route-14, the ingress at the west end and the four banks east of it
