@@ -158,8 +158,13 @@ two-corner repair (route-13).
 Not run
 -------
 
-The top from the committed files, its sign-off and own checks, and the bus measurement. Both
-partitions' sign-off on this machine is recorded in ``runs/signoff.csv`` where it ran.
+Both partitions were signed off again on this machine on their rebuilt layouts, with the mended
+views (``signoff run signoff/ctx_bank.toml -j 4 --record`` and ``signoff run
+signoff/lane_ingress.toml -j 6 --record``): ``SIGNOFF PASS ctx_bank: 28 passed`` and ``SIGNOFF PASS
+lane_ingress: 28 passed``, their figures in ``runs/signoff.csv`` unchanged.
+
+Not run: the top from the committed files, its sign-off, its own checks and the bus measurement.
+The partitions' own checks were not run again on the rebuilt layouts.
 
 .. image:: sas_rx_trial14.png
    :alt: Trial 2's routed top of run route-14, the ingress at the west end and the four banks east of it

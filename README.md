@@ -11,8 +11,8 @@ the north edge for firmware. The block is a top level over two hardened partitio
 
 The design is **not signed off**. Both partitions are **SIGNOFF PASS**: `ctx_bank` (route-6's
 layout, signed off again on this machine in route-8, route-10 and route-14: setup +133.8 ps at SS,
-hold +5.4 ps at FF) and `lane_ingress` (route-7's figures, signed off again in route-9 and route-10:
-setup +11.5 ps, hold +5.8 ps). The top of run route-13 (commit e935d90: the event counters placed
+hold +5.4 ps at FF) and `lane_ingress` (route-7's figures, signed off again in route-9, route-10
+and route-14: setup +11.5 ps, hold +5.8 ps). The top of run route-13 (commit e935d90: the event counters placed
 in the east region, hold repair between `clk` and `axil_clk` left out of the flow's two-corner
 sessions, and repair on the global routes with a slew margin and hold at scan inputs) routes with
 no marker and its sign-off reads **SIGNOFF FAIL** (24 groups passed; slack, electrical, ir and
