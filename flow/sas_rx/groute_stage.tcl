@@ -91,9 +91,21 @@ report_corners $out/groute_pre_repair_report.txt
 # REPAIR ON THE GLOBAL ROUTES
 # Slew and capacitance on the global routes' parasitics, with a margin: on route-11's top,
 # repaired here without one, sign-off found 1,250 pins over the slew limit at SS on the detailed
-# routes (runs/route11.rst), and the routed top takes no repair of its own. Setup stays with the
-# tree stage's repair ($groute_timing_repair in setup.tcl).
+# routes (runs/route11.rst), and the routed top takes no repair of its own.
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
+
+# Setup on the global routes. The tree stage repairs on placement's estimates with M6 and M7's
+# resistance and capacitance ($signal_rc_layers), but the merger's queue enables and selects run
+# inside the east region on M2 to M5: on route-14's trial top, setup read -43.5 ps after the tree
+# and -261.9 ps on the global routes (489 endpoints, 296 of them the merger's burst and
+# completion queues). Paths between clk and axil_clk are left out, since this two-corner session
+# misreads the generated clock's latency (flow/sas_rx/clock.tcl); sign-off judges them.
+set_false_path -setup -from [get_clocks clk] -to [get_clocks axil_clk]
+set_false_path -setup -from [get_clocks axil_clk] -to [get_clocks clk]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks axil_clk]
+unset_path_exceptions -setup -from [get_clocks axil_clk] -to [get_clocks clk]
 
 # Hold on the global routes' parasitics, at every D and scan input. The tree stage repairs hold
 # in the functional mode, whose case analysis of scan_en disables the scan inputs' arcs, and on
