@@ -82,9 +82,6 @@ set repair_congestion_iterations 3
 # The global router dropped the clock tree's non-default rules one net at a time, 42 of them,
 # each with another round of overflow iterations, so the top routes its clocks without them.
 set clock_ndr 0
-# Timing repair on the global routes ran 500 iterations in 10 minutes without moving the worst
-# path (a port budget, -607 ps), so the top keeps the tree stage's repair and goes on.
-set groute_timing_repair 0
 # Margins of the repairs on the global routes (flow/sas_rx/groute_stage.tcl): slew and
 # capacitance in percent of their limits, hold in ps
 set groute_slew_margin 20
