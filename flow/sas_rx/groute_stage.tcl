@@ -102,10 +102,17 @@ repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 # misreads the generated clock's latency (flow/sas_rx/clock.tcl); sign-off judges them.
 set_false_path -setup -from [get_clocks clk] -to [get_clocks axil_clk]
 set_false_path -setup -from [get_clocks axil_clk] -to [get_clocks clk]
+# The repair keeps the repeaters that repair_design just placed (-skip_buffer_removal), and slew
+# and capacitance are repaired again after it: with buffer removal, its first trial (route-15)
+# took 81 buffers out, and lane 2's valid reached selector 3's bus register in channel 3 from a
+# multiplexer in the west channel through one BUFx24 and 400 um of wire (77.6 fF, 1,238 ps of
+# slew at the register, -283.1 ps).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -verbose
 unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks axil_clk]
 unset_path_exceptions -setup -from [get_clocks axil_clk] -to [get_clocks clk]
+estimate_parasitics -global_routing
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 
 # Hold on the global routes' parasitics, at every D and scan input. The tree stage repairs hold
 # in the functional mode, whose case analysis of scan_en disables the scan inputs' arcs, and on
