@@ -388,18 +388,17 @@ cells of that path.
 
 ``wr_last`` leaves each bank unloaded, as planned, and is not timed.
 
-Where route-11's routed top departs from the plan:
+Where route-15's routed top departs from the plan:
 
-* 27 of the 38 rows have bits over their budget. The worst are the lane data outputs (1,342 ps
-  against 450, ``xl_valid[0]``), the bank events (915 to 1,278 ps against 450) and the write bus
-  outputs (617 to 1,006 ps against 450, ``wr_valid`` the worst in every bank). The lane data's
-  time is the west channel's detour: the lane valid's net runs from the channel round the ingress
-  through the rows north and south of it (runs/route9.rst).
-* The repeaters stand at 0 to 7 a bit on the bank inputs and write buses, and the bank input to
-  ``u_bank3`` still has a hop of 252 um between two cells; the reset to ``u_bank0`` takes 14
-  repeaters over 1,431 um.
+* 26 of the 38 rows have bits over their budget (route-11: 27). The worst are the ingress's event
+  and enable bits (``lane_enable[0]`` in at 898 ps against 450, ``ev_frame_good[2]`` out at 871
+  against 600), the write bus outputs (553 to 868 ps against 450, ``wr_info[13]`` the worst in
+  banks 0 to 2), the bank events (431 to 800 ps), the lane data outputs (790 ps against 450,
+  ``xl_valid[2]``; route-11: 1,342 ps) and the lane ports (574 ps against 420 on 140 bits).
+* The repeaters stand at 0 to 9 a bit on the bank inputs and 0 to 7 on the write buses; the
+  reset to ``u_bank0`` takes 9 repeaters over 710 um (route-11: 14 over 1,431 um).
 * No bus has a pipeline station. Only the reset chains have registers between their ends (3).
 * Over every partition the most wires across one north-south line stay within the free M6
-  tracks (754 over the ingress, 875 over ``u_bank0``, at most 49% of the 1,800 free there), but
+  tracks (461 over the ingress, 705 over ``u_bank0``, at most 39% of the 1,800 free there), but
   the ingress carries far more than the plan's 32, since the crossbar's selectors send the lane
   data east over it.
