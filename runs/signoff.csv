@@ -35,15 +35,15 @@ sas_rx,bench_bank_frame_cycles,66
 sas_rx,bench_frame_cycles,109.58
 sas_rx,bench_grant_latency_cycles,2
 sas_rx,bench_staging_latency_cycles,4
-sas_rx,cell_area_um2,5512.86
+sas_rx,cell_area_um2,5599.54
 sas_rx,core_area_um2,92643.8
 sas_rx,die_area_um2,96960.2
 sas_rx,excepted_endpoints,0
 sas_rx,exceptions,2
-sas_rx,hold_slack_ns,-0.030525
+sas_rx,hold_slack_ns,-0.023143
 sas_rx,period_ns,1
-sas_rx,power_mw,242.261
-sas_rx,setup_slack_ns,-0.169572
-sas_rx,synth_cells,21730
+sas_rx,power_mw,243.004
+sas_rx,setup_slack_ns,-0.184538
+sas_rx,synth_cells,21762
 sas_rx,timed_endpoints,30206
-sas_rx,wire_length_um,742954
+sas_rx,wire_length_um,750949
