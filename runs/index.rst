@@ -475,6 +475,17 @@ Overflow is the global route's, DRC the router's markers after the last pass.
      - 0
      - 32,753
      - 5,730
+   * - route-15
+     - 7e2f1e6
+     - sas_rx
+     - the top of record on the mended RTL and views: placement, tree, global route with setup repair, detailed route, finish, sign-off (SIGNOFF OPEN, runs/route15.rst)
+     - -184.5
+     - -11,600
+     - -23.1
+     - 0
+     - 0
+     - 33,039
+     - 5,766
 
 Records:
 
@@ -511,6 +522,9 @@ Records:
 - `route-14 <route14.rst>`_, both partitions rebuilt, the RTL mends for the tag count and for an
   AW after ``rst_n``, the partitions' timing views timed on their wires at last, and the top
   tried on the mended RTL; no top of record.
+- `route-15 <route15.rst>`_, the top of record on the mended RTL and on partition views timed on
+  their wires, with setup repair on the global routes; sign-off setup -184.5 ps, within 4.1 ps
+  of flat timing.
 - `sign-off runs <signoff.rst>`_, each level's run and its misses.
 - `flat timing <flat.rst>`_, the flat runs of route-3 and the first, and both latencies as register stages.
 - `mutant survivors <mutants.rst>`_, the survivors of the mutant check and the reasons for those left.

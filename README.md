@@ -12,22 +12,18 @@ the north edge for firmware. The block is a top level over two hardened partitio
 The design is **not signed off**. Both partitions are **SIGNOFF PASS**: `ctx_bank` (route-6's
 layout, signed off again on this machine in route-8, route-10 and route-14: setup +133.8 ps at SS,
 hold +5.4 ps at FF) and `lane_ingress` (route-7's figures, signed off again in route-9, route-10
-and route-14: setup +11.5 ps, hold +5.8 ps). The top of run route-13 (commit e935d90: the event counters placed
-in the east region, hold repair between `clk` and `axil_clk` left out of the flow's two-corner
-sessions, and repair on the global routes with a slew margin and hold at scan inputs) routes with
-no marker and its sign-off reads **SIGNOFF FAIL** (24 groups passed; slack, electrical, ir and
-macros open under `signoff/pending`; clocks failed only because its pending row was still listed
-though every item passed, and the row was then removed: a run of `clocks` alone then passed, 13
-of 13 items). Its figures: setup -169.6 ps at SS (route-11: -497.1 ps), hold -19.1 ps
-at FF (-26.6 ps), 340 slew misses (1,250), IR drop 10.0% on VDD and 10.2% on VSS against 2%
-(`runs/route13.rst`). Those figures rest on partition timing views that left out the partitions'
-wires, which made every path through a partition pin read up to about 210 ps too fast in the top's
-repair and sign-off (`runs/route14.rst`); the views are now timed on the extracted wires, and the
-top has not yet been built on them, nor from the RTL of commit bacb61d, which mends the tag count
-at 256 and 1,024 and an AW presented after `rst_n` is sampled low. Every miss stands in
-`signoff/pending` with its figure and cause (see Status and `runs/`).
+and route-14: setup +11.5 ps, hold +5.8 ps). The top of record is run route-15's (commit 7e2f1e6:
+the RTL that mends the tag count and the AW after `rst_n`, the partitions' timing views timed on
+their extracted wires, and setup repair on the global routes). It routes with no marker and its
+sign-off reads **SIGNOFF OPEN** (25 groups passed; slack, electrical, ir and macros open under
+`signoff/pending`). Its figures: setup -184.5 ps at SS (298 endpoints), hold -23.1 ps at FF (37
+endpoints, paths between `axil_clk` and `clk`), 383 slew misses at SS, IR drop 10.0% on VDD and
+10.2% on VSS against 2% (`runs/route15.rst`). Flat timing of the same layout reads setup
+-188.6 ps, within 4.1 ps of sign-off, where route-13's top, whose views left out the partitions'
+wires, read 211 ps apart (`runs/route14.rst`). Every miss stands in `signoff/pending` with its
+figure and cause (see Status and `runs/`).
 
-![Routed top level of run route-13, the ingress at the west end and the four banks east of it](runs/sas_rx_small.png)
+![Routed top level of run route-15, the ingress at the west end and the four banks east of it](runs/sas_rx_small.png)
 
 ## Targets and results
 
@@ -35,18 +31,18 @@ at 256 and 1,024 and an AW presented after `rst_n` is sampled low. Every miss st
 |---|---|---|---|
 | data frames, four lanes at full rate | one 1,024-byte frame per 110 cycles at most | 109.58 cycles (the lanes' own rate) | bench `test=workload` |
 | data frames, every frame on one bank | 66 cycles a frame at most | 66.00 cycles | bench `test=one_bank` |
-| lane buffer read to staging write | 6 cycles at most | 4 cycles in the bench; 4 register stages in flat timing (route-13's routed top), worst stage setup -380.7 ps at SS (lane 1's valid register into bank 3's selector register) | LATENCY register, every bench run; `make check-flat-timing`, runs/route13.rst |
-| request to grant at a lane | 4 cycles at most | 4 cycles in the bench (2 with no context request waiting); 2 register stages in flat timing (route-13), worst stage setup +79.1 ps at SS | as above |
-| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +133.8 ps (route-6), lane_ingress +11.5 ps (route-7); sas_rx -169.6 ps (route-13, 569 endpoints); flat -380.7 ps (route-13) | sign-off, runs route-13, route-7 and route-6; flat timing |
-| hold at FF | no negative slack | ctx_bank +5.4 ps (route-6), lane_ingress +5.8 ps (route-7); sas_rx -19.1 ps (route-13, 37 endpoints in func; -30.5 ps at 57 in shift); flat -19.1 ps (route-13) | sign-off, runs route-13, route-7 and route-6; flat timing |
-| size | about 110,000 placed cells, 32 macros | 125,267 placed cells without taps or fill (route stage reports: top 32,540 in route-13, ingress 24,851, each bank 16,969), 32 macros | route reports, runs route-13, route-8 and route-9 |
-| SLVT share | 25% of cells a level at most | ctx_bank 0.02%, lane_ingress 0.08% (route-6), sas_rx 0.12% (route-13) | check_layout, runs route-13 and route-6 |
+| lane buffer read to staging write | 6 cycles at most | 4 cycles in the bench; 4 register stages in flat timing (route-15's routed top), worst stage setup -37.8 ps at SS (lane 0's valid register into bank 2's selector register) | LATENCY register, every bench run; `make check-flat-timing`, runs/route15.rst |
+| request to grant at a lane | 4 cycles at most | 4 cycles in the bench (2 with no context request waiting); 2 register stages in flat timing (route-15), worst stage setup +147.9 ps at SS | as above |
+| setup at 1.0 GHz, SS, 5% OCV | no negative slack | ctx_bank +133.8 ps (route-6), lane_ingress +11.5 ps (route-7); sas_rx -184.5 ps (route-15, 298 endpoints); flat -188.6 ps (route-15) | sign-off, runs route-15, route-7 and route-6; flat timing |
+| hold at FF | no negative slack | ctx_bank +5.4 ps (route-6), lane_ingress +5.8 ps (route-7); sas_rx -23.1 ps (route-15, 37 endpoints in func; the same worst at 48 in shift); flat -23.1 ps (route-15) | sign-off, runs route-15, route-7 and route-6; flat timing |
+| size | about 110,000 placed cells, 32 macros | 125,766 placed cells without taps or fill (route stage reports: top 33,039 in route-15, ingress 24,851, each bank 16,969), 32 macros | route reports, runs route-15, route-8 and route-9 |
+| SLVT share | 25% of cells a level at most | ctx_bank 0.02%, lane_ingress 0.08% (route-6), sas_rx 1.09% (route-15) | check_layout, runs route-15 and route-6 |
 | utilization after routing | ingress 54%, bank 52% | bank 50.51%, ingress 49.45% at the new outlines (route-6); fill cells left out | check_layout, run route-6 |
 | outline | about 4.5:1; ingress at most 13,400 um2, bank 15,600, top 97,000 | top 667.494 x 145.260 um, 4.6:1, 96,960 um2; ingress 99.846 x 134.190 um (13,398 um2), bank 116.208 x 134.190 um (15,594 um2) from run route-4 | floorplan |
-| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65% (route-6), lane_ingress 0.42% (route-7), worse rail; sas_rx 10.01% (VDD) and 10.24% (VSS) on route-13's routed top (route-11: 10.04% and 10.27%; route-10: 28.94% and 27.81%), worst at the ingress's supply points | sign-off, runs route-13, route-11, route-10, route-7 and route-6 |
-| reserved M7 tracks | no top route on them | 0 of 15,627 top signal shapes and 0 of 134,928 supply shapes on M7 and its V6 and V7 cuts touch a reserved track, read from route-13's routed DEF | check_layout, run route-13 |
+| static IR drop | 3% a rail (1% in each partition, 2% at the top) | ctx_bank 0.65% (route-6), lane_ingress 0.42% (route-7), worse rail; sas_rx 10.01% (VDD) and 10.24% (VSS) on route-15's routed top (route-13 the same; route-11: 10.04% and 10.27%; route-10: 28.94% and 27.81%), worst at the ingress's supply points | sign-off, runs route-15, route-11, route-10, route-7 and route-6 |
+| reserved M7 tracks | no top route on them | 0 of 19,449 top signal shapes and 0 of 134,928 supply shapes on M7 and its V6 and V7 cuts touch a reserved track, read from route-15's routed database | check_layout, run route-15 |
 | coverage | 90% of lines and branches | ctx_bank and lane_ingress 100%, sas_rx 99.8% of lines and branches | CI |
-| sign-off | SIGNOFF PASS at every level | ctx_bank: SIGNOFF PASS (route-6 layout; 28 passed, again in route-8 and route-10); lane_ingress: SIGNOFF PASS (route-7 layout; 28 passed, again in route-9); sas_rx: SIGNOFF FAIL on route-13's routed top (slack, electrical and ir open in `signoff/pending`; clocks now passes) | runs/route13.rst, runs/route11.rst, runs/route10.rst, runs/route7.rst, runs/route6.rst, runs/signoff.csv |
+| sign-off | SIGNOFF PASS at every level | ctx_bank: SIGNOFF PASS (route-6 layout; 28 passed, again in route-8 and route-10); lane_ingress: SIGNOFF PASS (route-7 layout; 28 passed, again in route-9); sas_rx: SIGNOFF OPEN on route-15's routed top (slack, electrical, ir and macros open in `signoff/pending`) | runs/route15.rst, runs/route13.rst, runs/route11.rst, runs/route10.rst, runs/route7.rst, runs/route6.rst, runs/signoff.csv |
 
 The bench figures rest on the RTL with the platform's typical-only memory models and are cycle
 counts, so they do not depend on the corner. Slack figures that touch a memory are estimates,
@@ -67,24 +63,31 @@ Done:
 - The project's own checks (scan shift, four-state reset, flat timing, layout targets), each with
   a bad input that it must reject, run on the layouts of route-3 (results below).
 
-Own checks on route-13's routed top (`runs/route13.rst`):
-- Layout targets: reserved M7 tracks pass (0 of 15,627 signal and 0 of 134,928 supply shapes and
-  cuts), M6 demand over every partition passes against the bus plan, SLVT 0.12% passes, the pin
-  band passes (0 of 2,656 shapes; route-11: 7); region utilization fails in the west channel
-  (70.1%; route-11: 84.4%) and east region (61.6%; 57.4%) against 52%, and register skew on
-  `clk` at SS fails (112.4 ps against the project's 80 ps; `axil_clk` 14.1 ps passes, route-11:
-  124.7 ps).
+Own checks on route-15's routed top (`runs/route15.rst`):
+- Layout targets: reserved M7 tracks pass (0 of 19,449 signal and 0 of 134,928 supply shapes and
+  cuts), M6 demand over every partition passes against the bus plan, SLVT 1.09% passes; region
+  utilization fails in the west channel (72.2%; route-13: 70.1%) and east region (61.8%; 61.6%)
+  against 52%, register skew on `clk` at SS fails (86.1 ps against the project's 80 ps; route-13:
+  112.4 ps; `axil_clk` 21.4 ps passes), and the pin band fails on 4 of 2,662 shapes (route-13: 0):
+  the M5 wires and vias of two repeaters in the north row, drawn along the ingress's north edge
+  and reaching about 30 nm inside it.
 - Scan shift: passes on the layout's own netlist (12 chains, 28,635 scan flops).
-- Four-state reset: passes (0 unknown).
-- Flat timing: FAIL (func SS setup -380.7 ps, route-11: -651.1 ps; FF hold -19.1 ps; shift FF
-  hold -22.7 ps), with both latencies found as register stages, 4 of 6 and 2 of 4 cycles.
+- Four-state reset: passes on the RTL and the final netlists (0 unknown).
+- Flat timing: FAIL (func SS setup -188.6 ps at 524 endpoints, route-13: -380.7 ps; FF hold
+  -23.1 ps; shift hold -41.6 ps at SS and -36.0 ps at FF), with both latencies found as register
+  stages, 4 of 6 and 2 of 4 cycles.
 - Hand-off read-back (`make handoff`, the top's views made again from this layout): all 24
   sessions pass.
 
-Bus measurement on route-11's routed top (`runs/route11.rst`), not run again on route-13's:
-`make measure-buses` gave 38 rows, 27 with bits over their budget, the worst the lane data
-(1,342 ps against 450) from the west channel's detours; the bus plan's measured section carries
-these figures (`make bus-tables`); budgets not changed, since the top is not closed.
+Bus measurement on route-15's routed top (`make measure-buses BUS_RUN=route-15`): 38 rows, 26
+with bits over their budget (route-11: 27), the worst the ingress's event and enable bits
+(`lane_enable[0]` in at 898 ps against 450) and the write bus outputs (up to 868 ps against 450);
+the lane data read 790 ps against 450 (route-11: 1,342 ps). The bus plan's measured section
+carries these figures (`make bus-tables`); budgets not changed, since the top is not closed.
+
+Own checks on the partitions' layouts as rebuilt on this machine in route-14 (`runs/route15.rst`):
+layout targets (bank utilization 50.51%, register skew 56.7 ps; ingress 49.45%, 71.1 ps), scan
+shift (3,995 and 5,787 flops) and the four-state reset pass at both partitions.
 
 Own checks on the layouts of run route-3:
 - Scan shift through every chain: passes at ctx_bank (2 chains) and lane_ingress (4 chains). At
@@ -109,30 +112,32 @@ flops) and the four-state reset pass; on the ingress's (same commit) the layout 
 
 Open:
 - Every item of `signoff/pending`.
-- The top on the mended RTL and the mended partition views, from the committed files, with its
-  sign-off, own checks and bus measurement. Route-14's trial of it (on the ingress's tree-stage
-  views) read setup -261.9 ps at global route, worst the west ports' gate register, which
-  placement leaves in the east region, into `lane_ready`; its global placer ends on a snapshot at
-  overflow 0.25 at every target density tried, since the cells that want the channels between the
-  banks have no room there (`runs/route14.rst`).
+- The top's global placement ends on its snapshot of least wirelength (overflow 0.19 to 0.25) at
+  every target density tried, since the cells that want the channels between the banks, which
+  the floorplan holds at 5% density, have no room there (`runs/route14.rst`; route-15's
+  placements end so too).
 - The ingress's wire fix (`flow/lane_ingress/route_fix.tcl`) is drawn for the routed database
   of this flow: any change that moves its route makes the fix stop, by design, and its cause
   stays in the placement, which leaves 85 memory inputs driven from the far side of their lane
   buffer (the router reached 84 of them cleanly). Drivers held to their memory's pin side at
   placement would remove the cause; not yet run, since the ingress's flow does not fit a session.
-- The top (route-13's routed top, `runs/route13.rst`): setup -169.6 ps at SS (569 endpoints),
-  the ingress's event pulses into the event counters, which now stand in the east region with the
-  registers, and lane valid into the bus registers of selectors 2 and 3, which placement leaves in
-  channels 2 and 3 and beyond. Three placements of those registers in the west channel were tried
-  in route-13 and failed for congestion or placement (16,144 overflow; global placement not
-  converging; a global route that did not end in the time); an RTL pipeline station on the event
-  pulses, or the selectors moved along the strip as the review suggests, is the next step. Hold
-  -19.1 ps at FF (37 endpoints, paths from `axil_clk` to `clk` that the flow leaves out of its
-  repair, since its two-corner sessions misread the generated clock's latency) and -30.5 ps in
-  shift; slew 340 pins, the routed top still without a repair of its own (route-12's ECO could
-  not route its changed nets alone). IR drop 10.0%: what is left lies at the partitions' supply
-  points, where sign-off draws each partition's power, and midway between the two bump rows.
-  Route-11's layout, the previous top of record, is described in `runs/route11.rst` and
+- The top (route-15's routed top, `runs/route15.rst`): setup -184.5 ps at SS (298 endpoints),
+  worst the ingress's event pulses into the event counters, which stand in the east region with
+  the registers, then the selectors' multiplexers in the west channel into the bus registers of
+  selectors 2 and 3 in channels 2 and 3, two port budgets into the ingress (`nd_ready`,
+  `lane_enable`) that leave 20 ps or less for the top's wire, and the merger's request logic into
+  its queues and `m_axi_awaddr` (-86.2 ps at most, from -278.1 ps in route-14's trial, since the
+  global-route stage now repairs setup). Three placements of the selectors' registers in the west
+  channel failed in route-13 (16,144 overflow; global placement not converging; a global route
+  that did not end in the time); an RTL pipeline station on the event pulses, or the selectors
+  moved along the strip as the review suggests, is the next step. Hold -23.1 ps at FF (37
+  endpoints in func, 48 in shift; paths from `axil_clk` to `clk` that the flow leaves out of its
+  repair, since its two-corner sessions misread the generated clock's latency), for which a
+  one-corner hold repair on the routed top is the next step; slew 383 pins at SS, the routed top
+  still without a repair of its own (route-12's ECO could not route its changed nets alone). IR
+  drop 10.0%: what is left lies at the partitions' supply points, where sign-off draws each
+  partition's power, and midway between the two bump rows. Route-13's and route-11's layouts,
+  earlier tops of record, are described in `runs/route13.rst`, `runs/route11.rst` and
   `runs/route12.rst`.
 - Run time: the ingress's route stage (3 h 46 min in route-5; 2 h 16 min in route-8 on another
   machine) and its whole-block ECO route (4 h 11 min in route-6) do not fit one session together,
@@ -187,7 +192,7 @@ two bench runs that failed on the RTL before it: `tag_range` built at 256 and 1,
 (`make check-tag-range`), where the banks checked the index against 512, and `reset_aw`, where a
 burst granted in the cycle of the edge that samples `rst_n` low, or in the cycle after it,
 presented its AW after that edge. Both pass now, with the other runs, coverage and mutants. The
-top of record (route-13) was built from the RTL before this change.
+top of record (route-15) is built from this RTL.
 
 ## Running it
 
