@@ -140,8 +140,8 @@ Own checks on this layout
   against 80 ps; and the pin band, which passed in route-13: 4 of 2,662 top signal shapes below M6
   inside a partition lie away from the band of their own net, the M5 wires and vias of two
   repeaters in the north row above the ingress (``load_slew14485`` and ``wire14729``, placed by
-  the global-route stage's repairs), drawn along the ingress's north edge at y 139.601 um and
-  reaching about 30 nm inside it. Passing: reserved M7 tracks (0 of 19,449 signal and 0 of
+  the global-route stage's repairs), whose nets drop from M6 to M5 at y 139.600 um, 14 nm inside
+  the ingress's north edge (see Next). Passing: reserved M7 tracks (0 of 19,449 signal and 0 of
   134,928 supply shapes), M6 demand over every partition (at most 705 wires across one line over
   ``u_bank0`` against 1,800 free tracks), SLVT 1.09%, ``axil_clk`` skew 21.4 ps, channels 1 to 3
   and the north and south rows.
@@ -167,9 +167,12 @@ Next
 - The second global route of the stage undoes part of the setup repair (-127.7 ps on the first
   routes, -170.9 ps after the second); an incremental route of the repaired nets alone would keep
   the first routes of the rest.
-- The two M5 wires across the ingress's north edge: the floorplan's edge strip blocks M5 up to
-  the partition's edge there, and the detailed route reported no marker; why the router drew them
-  there has not been read yet.
+- The two M5 wires across the ingress's north edge. Read from the final DEF: each net comes down
+  from M6 at y 139.600 um (14 nm inside the edge), through V5, and runs on M5 up to 139.836 um
+  and on down to its repeater in the north row. Both drops stand in openings that the floorplan's
+  edge strip leaves for the ingress's own north pins (the pin's width and 80 nm either side), so
+  no blockage stops a foreign net there. Openings that admit only the pin's own net, or repeaters
+  kept out of the rows right above a partition's pins, would remove the cause; neither is tried.
 
 .. image:: sas_rx_route.png
    :alt: Routed top level of run route-15, the ingress at the west end and the four banks east of it

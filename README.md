@@ -69,8 +69,8 @@ Own checks on route-15's routed top (`runs/route15.rst`):
   utilization fails in the west channel (72.2%; route-13: 70.1%) and east region (61.8%; 61.6%)
   against 52%, register skew on `clk` at SS fails (86.1 ps against the project's 80 ps; route-13:
   112.4 ps; `axil_clk` 21.4 ps passes), and the pin band fails on 4 of 2,662 shapes (route-13: 0):
-  the M5 wires and vias of two repeaters in the north row, drawn along the ingress's north edge
-  and reaching about 30 nm inside it.
+  two nets of north-row repeaters drop from M6 to M5 14 nm inside the ingress's north edge, in
+  the openings that the floorplan's edge strip leaves for the ingress's own pins.
 - Scan shift: passes on the layout's own netlist (12 chains, 28,635 scan flops).
 - Four-state reset: passes on the RTL and the final netlists (0 unknown).
 - Flat timing: FAIL (func SS setup -188.6 ps at 524 endpoints, route-13: -380.7 ps; FF hold
