@@ -156,14 +156,41 @@ Own checks on this layout
 - ``make measure-buses BUS_RUN=route-15`` and ``make bus-tables``: 38 rows, 26 with bits over
   their budget (route-11: 27); the bus plan's measured section is this run's.
 
+Hold repair trial on the routed top
+-----------------------------------
+
+Sign-off's hold misses are paths between ``axil_clk`` and ``clk``, which the flow's two-corner
+sessions leave out of their repair. A trial on this run's routed database (commit 7e2f1e6's
+``route.odb`` and ``route.spef``), with the scripts in ``runs/route15_scripts/`` (outside the flow
+and CI):
+
+- ``eco_hold.tcl``: one session with the FF views alone and the functional SDC, the scan enable's
+  case lifted as in the global-route stage. It read hold -23.1 ps at 37 endpoints, sign-off's own
+  figure, and ``repair_timing -hold -hold_margin 12`` inserted 41 hold buffers (136 endpoints
+  under the margin). The changed nets (267) lose their wires, and so do the scan enable's nets
+  (104): without them, the first attempt's route stopped after 12 minutes with ``DRT-1231`` on
+  the SE pin of an untouched flop of the merger's FIFO, as the partitions' ECOs did.
+- ``eco_route.tcl``: the detailed route of those nets, 8 threads, 47 min 37 s, 20 passes (5,674,
+  593, 357, 16, 9 ... 3). It ends with 3 metal spacing markers between two lane data nets of
+  selector 0 and the ingress's edge.
+- Timed on the extracted wires in sessions of one corner (the same script read sign-off's figures
+  on the route stage's database: hold -23.1 ps at FF at 37 endpoints, -16.8 ps at SS at 11, setup
+  -184.5 ps at SS): hold +9.4 ps at FF and +4.9 ps at SS in ``func``, +9.4 ps at FF in ``shift``,
+  none failing; setup -184.4 ps at SS, but at 382 endpoints against 300, since the route of 371
+  nets across the die moved other nets' wires; FF setup +121.1 ps (was +169.1 ps).
+
+Not taken: it leaves 3 markers and 82 more setup misses. The same repair in a session of one
+corner ahead of the detailed route, rather than after it, could avoid the second route; not
+tried.
+
 Next
 ----
 
 - The event pulses: an RTL pipeline station between the ingress's event pins and the counters.
   It moves each count one cycle after its event, which the specification's Registers section and
   a bench run would have to state and check before it is taken.
-- The selectors' bus registers of banks 2 and 3, and a one-corner hold repair between ``clk`` and
-  ``axil_clk`` as a scripted stage on the routed top.
+- The selectors' bus registers of banks 2 and 3, and hold between ``clk`` and ``axil_clk``
+  repaired in a one-corner session before detailed route (trial above).
 - The second global route of the stage undoes part of the setup repair (-127.7 ps on the first
   routes, -170.9 ps after the second); an incremental route of the repaired nets alone would keep
   the first routes of the rest.

@@ -132,8 +132,9 @@ Open:
   that did not end in the time); an RTL pipeline station on the event pulses, or the selectors
   moved along the strip as the review suggests, is the next step. Hold -23.1 ps at FF (37
   endpoints in func, 48 in shift; paths from `axil_clk` to `clk` that the flow leaves out of its
-  repair, since its two-corner sessions misread the generated clock's latency), for which a
-  one-corner hold repair on the routed top is the next step; slew 383 pins at SS, the routed top
+  repair, since its two-corner sessions misread the generated clock's latency): route-15's trial
+  of a one-corner hold repair on the routed top cleared them (+9.4 ps at FF) but its route of the
+  changed nets left 3 markers and 82 more setup misses, and was not taken; slew 383 pins at SS, the routed top
   still without a repair of its own (route-12's ECO could not route its changed nets alone). IR
   drop 10.0%: what is left lies at the partitions' supply points, where sign-off draws each
   partition's power, and midway between the two bump rows. Route-13's and route-11's layouts,
