@@ -247,3 +247,9 @@ packages) and the ASAP7 platform of OpenROAD-flow-scripts, referenced where it l
 | `doc/` | the specification and notes, reStructuredText |
 | `runs/` | the table of runs, their records and layout pictures |
 | `tests/cases/` | inputs the project's own checks must reject |
+
+Trial and ECO scripts kept outside the build and CI, none used by the top of record, each with the
+commit at which it runs: `runs/route8_scripts/` and `runs/route8_trials.patch` (commit 644d951),
+`runs/route9_scripts/` and `runs/route9_trials.patch` (commit 97e8ecb), `runs/route12_scripts/`
+(the ECO on route-11's routed top, commit f4eef55) and `runs/route15_scripts/` (the hold repair
+trial on route-15's routed top, commit 7e2f1e6). Each record in `runs/` says what they gave.
